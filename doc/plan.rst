@@ -1,0 +1,301 @@
+=====================================
+Indigobird-BPMD design specification
+=====================================
+
+Indigobird-BPMD is the BPM-MIMO Hadamard decoder of the imaging-radar SoC. The radar transmits on 4 antennas with
+Hadamard-coded chirps and receives on 16 channels. After the Doppler FFT, every receive channel gives four range-Doppler
+maps, one for each code slot. The decoder rotates slot k of signed Doppler bin d by -2 pi k d / 1024 and then runs a
+4-point Walsh-Hadamard transform across the slots. The result is 64 virtual channels for every range-Doppler cell, which
+go to the angle engine.
+
+The design has two levels. The partition ``bpmd_part`` holds the memories and arithmetic of two receive channels and is
+placed eight times, as four mirrored pairs along a central spine. The top ``bpmd_top`` holds the spine: input fan-out,
+output gather, cell sequencer, phase generator and register port. Both levels run on ``clk`` at 1.0667 GHz (0.9375 ns).
+The register port runs on ``reg_clk`` at 250 MHz, asynchronous to ``clk``.
+
+The ports, registers and link frame are given in the interface document. This document gives the arithmetic, the
+ordering rules, the pipeline, the states, the resets, and the floorplan and clocking that the implementation follows.
+
+Data flow
+=========
+
+For each range bin the FFT delivers 1024 beats of 512 bits: slot 0 for Doppler bins 0 to 255, then slots 1, 2 and 3.
+The top registers each beat, cuts it into eight 64-bit words and sends partition p the word of channels 2p and 2p+1
+with a write command (buffer, slot, bin). The partition writes the word into bank (buffer, slot) at address bin.
+
+Once a range bin is complete, the sequencer issues its 256 cells in Doppler order, one every four cycles. A cell is
+four slot reads in consecutive cycles, slot 0 first. For each slot read the phase generator sends the twiddle of that
+slot and bin to every partition. The partition rotates its two samples, adds or subtracts them into four accumulators
+per channel, and after slot 3 sends the four transmit outputs of both channels, one transmit per beat. The top joins
+the eight partitions' words into one 576-bit output beat. Beat j of a cell carries transmit j of all 16 receive
+channels, so virtual channel 16j + c is transmit j of receive channel c.
+
+Arithmetic
+==========
+
+Samples
+-------
+
+An input sample is 16-bit two's complement I and Q. Channel c of an FFT beat is ``fft_data[32c+31:32c]`` with I in the
+low half. Doppler bin n (0 to 255, natural FFT order) stands for the signed bin d = n for n < 128 and d = n - 256 for
+n >= 128.
+
+Phase index and table
+---------------------
+
+Slot k of bin n is rotated by theta = 2 pi p / 1024, where the phase index is
+
+    p = (k d) mod 1024, a 10-bit number.
+
+The two top bits of p are the quadrant q and the low eight bits the table index i. W is the parameter
+``TWIDDLE_BITS`` (12 to 16). Table entry i holds
+
+    c_i = min(round(cos(2 pi i / 1024) 2^(W-1)), 2^(W-1) - 1)
+
+    s_i = min(round(sin(2 pi i / 1024) 2^(W-1)), 2^(W-1) - 1)
+
+where round() rounds half away from zero. Both are between 0 and 2^(W-1) - 1, so every entry and its negation fit in W
+signed bits. The table word at address i is ``{s_i, c_i}`` with each value zero-extended to 16 bits (c in bits 15:0,
+s in bits 31:16). The hardware uses the low W bits of each half. Software loads the table at boot, and the model
+package writes it as a file for the chosen W.
+
+The quadrant fix-up gives the twiddle (C, S) = (cos theta, sin theta) in W-bit two's complement:
+
+=====  =======  =======
+q      C        S
+=====  =======  =======
+0      c_i      s_i
+1      -s_i     c_i
+2      -c_i     -s_i
+3      s_i      -c_i
+=====  =======  =======
+
+Rotation
+--------
+
+With (I, Q) the sample and (C, S) the twiddle, the rotated sample is
+
+    I' = rnd((I C + Q S) / 2^(W-1))
+
+    Q' = rnd((Q C - I S) / 2^(W-1))
+
+where rnd(x / 2^m) adds 2^(m-1) to the exact integer x and shifts it right arithmetically by m (round half up). I' and
+Q' are 17-bit two's complement. No saturation is needed: the largest magnitude is 32768 (1 + 2^-15) sqrt(2) + 1,
+below 46342.
+
+Walsh-Hadamard transform
+------------------------
+
+Transmit j (0 to 3) of a cell is
+
+    y_j = sum over k of (-1)^popcount(j & k) x_k
+
+over the four rotated slots x_0 to x_3, separately for I and Q. The sums are 19-bit two's complement and never
+overflow. The sign of slot k in transmit j is the add-subtract control of that transmit's accumulators:
+
+=========  ======  ======  ======  ======
+transmit   slot 0  slot 1  slot 2  slot 3
+=========  ======  ======  ======  ======
+0          \+      \+      \+      \+
+1          \+      \-      \+      \-
+2          \+      \+      \-      \-
+3          \+      \-      \-      \+
+=========  ======  ======  ======  ======
+
+Each transmit has its own decode of (transmit, slot) into this sign. Slot 0 goes through the same add-subtract as the
+other slots, with the accumulator feedback forced to zero, so that a later code-row select can give slot 0 a negative
+sign.
+
+Output rounding and saturation
+------------------------------
+
+Each partition has a control register with the bit ``ROUND`` and a two-bit receive-channel mask. For each 19-bit sum y:
+
+* ``ROUND`` = 0: the output is y saturated to 18 bits, -131072 to 131071.
+* ``ROUND`` = 1: the output is (y + 1) shifted right arithmetically by one bit, which always fits in 18 bits.
+
+A masked channel outputs zero for I and Q. The saturation counter of a partition adds one for every output beat in
+which I or Q of an unmasked channel was clipped. It stops at 65535.
+
+Memories and ordering
+=====================
+
+Banks
+-----
+
+Each partition holds eight single-port 256x64 SRAMs (kit macro ``fakeram_256x64`` behind the wrapper
+``bpmd_sram_256x64``). Bank (b, k) is buffer b, slot k. It holds one Doppler bin a word at address n, with channel 2p
+in bits 31:0 and channel 2p+1 in bits 63:32. Range bin r is written to buffer r mod 2. Writes fill one bank at a time
+and reads visit the four banks of the other buffer in turn, so a bank never sees a read and a write in one cycle. An
+assertion in the partition fails if it does.
+
+The kit's fakeram models write by OR and read X while ``ce_in`` is low. The project uses its own models of
+``fakeram_256x64`` and ``fakeram7_256x32`` in every simulation: a write overwrites the word, a read returns the old word
+on a write, and ``rd_out`` holds its value while ``ce_in`` is low. The read register loads only in read cycles.
+
+Double-buffer timing rule
+-------------------------
+
+Let the last write of range bin r reach the SRAMs in cycle t. With continuous input, bin r + 1 takes cycles t+1 to
+t+1024, so the first write of bin r+2 reaches bank (r mod 2, 0) in cycle t+1025. The 256 slot-0 reads of bin r from
+that bank span 1020 cycles from the first. So the first slot read of bin r must reach the SRAMs no earlier than t+1,
+after the last write, and no later than t+4, before bin r+2 arrives. Write and read commands both pass three register
+stages from the top's command registers to the SRAMs (mid-spine, pair tap, partition port register). The sequencer
+therefore issues cell 0 of bin r two cycles after the input register holds the last beat of bin r, which puts the
+first read at t+2: one cycle of margin on the early side and two on the late side.
+
+A bin's reads take exactly 1024 cycles, and a bin's input takes at least 1024 cycles, so the reads of bin r always end
+before bin r+1 is complete and the sequencer never queues a bin.
+
+Pipeline and latency
+====================
+
+Cycle c is the clock period that starts at rising edge c. A register loaded at edge c holds its value in cycle c, and a
+value presented at an input in cycle c is sampled at edge c+1.
+
+Cycle 0 is the cycle in which the sequencer's issue register holds the slot-0 read of a cell. Slot k of the cell is
+issued in cycle k.
+
+=====  ==================================================  ===================================================
+cycle  read path                                           phase path
+=====  ==================================================  ===================================================
+0      sequencer issue register                            phase index register, table SRAM read
+1      mid-spine stage                                     table SRAM output
+2      pair tap stage                                      phase generator output register (quadrant fix-up)
+3      partition ``rd_`` port register, SRAM read edge     mid-spine stage
+4      SRAM output, bank mux                               pair tap stage
+5      read register                                       partition ``ph_`` port register
+6      rotator stage 1 (products)
+7      rotator stage 2 (sums and rounding)
+8-11   accumulators after slots 0 to 3
+12-15  ``vc_`` output register, beats 0 to 3
+13-16  pair tap stage
+14-17  mid-spine stage
+15-18  south-band output register, ``ang_`` beats 0 to 3
+=====  ==================================================  ===================================================
+
+The phase word of the slot read issued in cycle x leaves the phase generator's output register in cycle x+2 and
+reaches the partition's ``ph_`` port register in cycle x+5, together with its sample in the read register. At the
+partition's pins the offset is the same: the ``ph_`` word for a read presented at ``rd_`` in cycle c is presented in
+cycle c+2. A phase word one slot early or late still gives the right answer at d = 0, so the benches drive single-slot
+impulses at d = 1 and d = -1.
+
+The latency is 18 cycles: the last virtual channel of a cell leaves ``ang_`` in cycle 18 after the cell's issue, against
+the limit of 23. Every pair has the same stages, so the latency is the same for all eight partitions. At the partition's
+pins, beat j of a cell whose slot-0 read is presented at ``rd_`` in cycle c is presented at ``vc_`` in cycle c+10+j.
+
+The issue of a cell is defined from the input. If the last beat of range bin r is presented at ``fft_`` in cycle u,
+cell m of that bin is issued in cycle u + 3 + 4m, and its beat j is presented at ``ang_`` in cycle u + 18 + 4m + j. The
+bench measures the latency as the largest difference between the cycle of a cell's beat 3 and its issue cycle.
+
+The write path: a beat presented at ``fft_`` in cycle u is in the input register in cycle u+1, in the mid-spine stage in
+u+2, in the pair tap stage in u+3 and in the partition's ``wr_`` port register in u+4, and is written at edge u+5. At the
+partition's pins a word presented at ``wr_`` in cycle c is written at edge c+2.
+
+Decoder states
+==============
+
+The decoder has three states.
+
+=========  =======================================================================================================
+state      behaviour
+=========  =======================================================================================================
+IDLE       After reset. Decoding is disabled and FFT beats are dropped. ``BUSY`` is 0.
+CAPTURE    After an accepted enable. Beats are written, complete bins are read out. ``BUSY`` is 1.
+DRAIN      After a disable in CAPTURE. Capture has stopped and a partly written bin is discarded. The bins already
+           complete are read out in full. ``BUSY`` is 1 until the last output beat has left ``ang_``, then IDLE.
+=========  =======================================================================================================
+
+An enable is accepted only in IDLE. The write counters start at the first ``fft_valid`` after the enable has taken
+effect, and that beat is range bin 0, slot 0, bin 0, written to buffer 0. The enable takes effect before its ``reg_ack``,
+so software enables only while the FFT is stopped and starts the FFT after the acknowledge. A status register counts
+the beats taken since the enable. A disable is always accepted and takes effect at once, so the output never carries
+part of a bin.
+
+While ``BUSY`` is 1, an enable, every phase-table access and every link write are refused, each with its own sticky
+error bit, because the phase generator owns the table's single port and a configuration change must not split the
+channels of one cell. Link reads are allowed while busy.
+
+Clocks, modes and resets
+========================
+
+Clocks and modes
+----------------
+
+=========  ===========  ==========================  =========
+clock      port         ``func``                    ``shift``
+=========  ===========  ==========================  =========
+clk        ``clk``      0.9375 ns                   10 ns
+reg_clk    ``reg_clk``  4.0 ns, asynchronous        10 ns
+=========  ===========  ==========================  =========
+
+The modes are ``func`` (``scan_en`` at 0) and ``shift`` (``scan_en`` at 1). In shift mode the tester drives both clock
+pins, and no scan chain mixes the two clocks. Uncertainty is 28 ps for setup and 8 ps for hold in both modes, with 5%
+on-chip variation.
+
+Resets
+------
+
+``rst_n`` (clk domain) and ``reg_rst_n`` (reg_clk domain) are active low and asynchronous at the pins. Each enters its
+domain through a two-flop synchronizer (``bpmd_sync``). Control flops reset synchronously, because ASAP7's scan flops
+have no reset pin. Datapath flops have no reset. Clocks run during reset. Every clock gate's enable includes its domain's
+reset, so a synchronous reset reaches every gated control flop.
+
+The clk reset travels up the spine with the same stages as the commands (mid-spine, pair tap) and is registered at each
+partition's ``rst_n`` pin like every other port. A partition enters and leaves reset three cycles after the top's
+synchronized reset.
+
+The register handshake flops of both domains are cleared by either reset. Each reset is synchronized into the other
+domain, so both sides restart at the same toggle parity. While either side is in reset, no request is taken and no
+``reg_ack`` is given. A request that is pending when either side resets is carried out after both sides have left
+reset, because the requester still holds it. A link frame that the core has started is always finished, because the
+link cannot resynchronize in mid-frame. A ``reg_rst_n`` during a link access lets the frame finish and drops its
+result.
+
+=============  ==========================================================================================
+reset          effect
+=============  ==========================================================================================
+``rst_n``      Whole clk domain and every partition: decoder to IDLE, registers and partition control to
+               their defaults, pipelines emptied (``ang_valid`` low), link master and slaves idle, clk side of the
+               handshake cleared. The phase table SRAM keeps its contents. A cell in flight can be cut short.
+``reg_rst_n``  reg_clk side of the handshake and the clk side's copy of it. Decoding goes on.
+=============  ==========================================================================================
+
+Minimum lengths:
+
+* ``rst_n`` must be low for at least 16 ``clk`` cycles (15 ns). This covers the synchronizer (3 cycles), the spine
+  reset pipeline (3 cycles), and at least three ``reg_clk`` edges, so the reg_clk side sees the core reset through its
+  own two-flop synchronizer.
+* ``reg_rst_n`` must be low for at least 4 ``reg_clk`` cycles (16 ns). This covers its synchronizer and more than three
+  ``clk`` edges for the crossing into the clk domain.
+
+Both resets can be asserted in any order and at any time. A shorter pulse has no defined outcome.
+
+Register port crossing
+----------------------
+
+A request holds ``reg_req``, ``reg_we``, ``reg_addr`` and ``reg_wdata`` until a one-cycle ``reg_ack``, which carries
+``reg_rdata`` for a read. A new request is taken only from the cycle after ``reg_ack``. The reg_clk side captures the
+request and flips a request toggle. The clk side synchronizes the toggle, carries out the access with the captured
+address and data, which have been stable for two cycles, and flips an acknowledge toggle with the read data held.
+The reg_clk side synchronizes the acknowledge toggle and gives ``reg_ack`` with the held read data.
+
+Register link
+-------------
+
+The partitions are configured over a serial link in the clk domain, a star from the top's link master with
+``cfg_sdi`` and ``cfg_sdo`` for each partition. The frame format and the partition's link registers are in the
+interface document. ``cfg_sdi`` and ``cfg_sdo`` pass the mid-spine and pair tap stages like every other spine signal.
+
+Provision for the code-row select
+=================================
+
+After sign-off a per-transmitter code-row select and sign are added at the accumulator and set through a free link
+address. The add-subtract control of each transmit's accumulators is its own decode of (transmit, slot), slot 0 passes
+the add-subtract with zero feedback, free link addresses decode to nothing, and spare cells sit beside the accumulator
+with a lower placement density there.
+
+Transmit 0's control is a constant "add", so synthesis removes the inverting XORs and carry-ins of its four
+accumulators (two channels, I and Q). A code-row select for transmit 0 then needs 4 x 19 = 76 XOR gates and four
+carry-ins in the one-cycle loop, not only a new decode. The spare cells are sized for this: at least 96 XOR2, 48 NAND2,
+48 NOR2, 32 two-input muxes and 24 flops beside the accumulator.
