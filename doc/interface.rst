@@ -74,8 +74,10 @@ CONTROL
 
 A write of ``ENABLE`` = 1 in state IDLE enables decoding, clears ``BEAT_COUNT`` and starts the write counters at range
 bin 0. A write of ``ENABLE`` = 1 while ``BUSY`` is 1 is refused: nothing changes and ``ENABLE_REFUSED`` is set. A write of
-``ENABLE`` = 0 is always accepted. In CAPTURE it stops capture at once and the decoder drains. Writing 0 while already
-disabled changes nothing. The enable or disable has taken effect when ``reg_ack`` is given.
+``ENABLE`` = 0 is always accepted. In CAPTURE it stops capture at once and the decoder drains. A beat that is already in
+the input register when the disable takes effect is dropped with the rest of its bin. Writing 0 while already disabled
+changes nothing. The enable or disable has taken effect when ``reg_ack`` is given. ``ENABLE`` and ``ENABLED`` read 1 only
+in CAPTURE, so they read 0 while the decoder drains with ``BUSY`` at 1.
 
 TABLE
 -----
@@ -90,7 +92,8 @@ LINK
 A write to the window sends a link write frame to partition p with register a and ``reg_wdata[15:0]``. A read sends a
 read frame and returns the partition's 16-bit answer in ``reg_rdata[15:0]``. A link write while ``BUSY`` is 1 is refused:
 no frame is sent and ``LINK_REFUSED`` is set. Link reads are allowed while busy. Each access is acknowledged when its
-frame has been sent (write) or its answer received (read), about 30 and 50 ``clk`` cycles.
+frame has been sent (write) or its answer received (read). From request to acknowledge a link write takes about 51
+``clk`` cycles and a read about 73. The master has no time-out, since every partition answers every read.
 
 Requests that meet
 ------------------
@@ -105,7 +108,11 @@ link read while busy                   carried out
 disable while a bin is read            the bin and any complete bin are read out in full, then IDLE
 two requests                           impossible: one request at a time, the next from the cycle after ``reg_ack``
 request while either side in reset     not taken; taken once both sides have left reset, if still held
-request pending at a reset             not acknowledged; carried out after both sides leave reset, if still held
+request pending at a reset             not acknowledged, unless its acknowledge was already crossing back; then it is
+                                       given with correct data within three ``reg_clk`` cycles of the reset pin. A
+                                       request that was not acknowledged is carried out after both sides leave reset,
+                                       if still held, so its effect can repeat (a second enable is refused, a link
+                                       write frame is sent again)
 ``reg_rst_n`` during a link access     the frame finishes, the result is dropped, no ``reg_ack``
 ``rst_n`` during a link access         frame and partitions reset together; no ``reg_ack``; request carried out
                                        again after reset if still held
