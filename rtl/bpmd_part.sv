@@ -1,7 +1,7 @@
 // BPM-MIMO decoder partition
 
 module bpmd_part #(
-  parameter int TWIDDLE_BITS = 16
+  parameter int TWIDDLE_BITS = 12
 ) (
   input  logic                    clk,
   input  logic                    rst_n,

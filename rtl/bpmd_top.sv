@@ -1,7 +1,7 @@
 // BPM-MIMO decoder top
 
 module bpmd_top #(
-  parameter int TWIDDLE_BITS = 16
+  parameter int TWIDDLE_BITS = 12
 ) (
   input  logic         clk,
   input  logic         rst_n,

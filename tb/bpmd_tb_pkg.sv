@@ -3,7 +3,7 @@
 package bpmd_tb_pkg;
 
   // Twiddle width of the design under test, the default of its TWIDDLE_BITS
-  localparam int TWIDDLE_BITS = 16;
+  localparam int TWIDDLE_BITS = 12;
 
   localparam int BINS = 256;
   localparam int SLOTS = 4;

@@ -1,0 +1,61 @@
+# Indigobird-BPMD build and sign-off
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+export FLOW_HOME ?= /opt/orfs/flow
+export TMPDIR ?= /tmp
+
+LEVELS := bpmd_part bpmd_top
+SIGNOFF_JOBS ?= 8
+
+include flow/bpmd_part/level.mk
+include flow/bpmd_top/level.mk
+
+.PHONY: twiddle-trial help ci model-test function function-part function-top early early-part early-top floorplan-check signoff
+
+help:
+	@echo "make ci          model test, benches and mutants, partition through placement, early checks"
+	@echo "make part-place  partition flow through detailed placement"
+	@echo "make top-place   top flow through placement, with the partition's views"
+	@echo "make signoff     every level from a clean checkout to sign-off"
+
+# Check the model
+model-test:
+	python3 model/test_model.py
+
+# Run lock, design, bench and mutants at each level
+function: function-part function-top
+
+function-part:
+	signoff run signoff/bpmd_part.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/ci/function/bpmd_part
+
+function-top:
+	signoff run signoff/bpmd_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/ci/function/bpmd_top
+
+# Judge constraints and taps before routing
+early: early-part early-top
+
+early-part: part-place
+	signoff run signoff/bpmd_part.toml -j $(SIGNOFF_JOBS) --early $(PART_RESULTS)/3_place.odb --out build/ci/early/bpmd_part
+
+early-top: top-synth
+	signoff run signoff/bpmd_top.toml -j $(SIGNOFF_JOBS) --early $(TOP_RESULTS)/1_synth.v --out build/ci/early/bpmd_top
+
+ci: model-test function part-place floorplan-check early
+	@echo "ci: all steps passed"
+
+# Synthesize the partition at each twiddle width
+# The cell counts of this trial chose TWIDDLE_BITS (runs/twiddle-bits.rst).
+TWIDDLE_TRIAL := 12 13 14 15 16
+
+twiddle-trial: $(foreach w,$(TWIDDLE_TRIAL),build/twiddle/w$(w).count)
+	@cat $^
+
+build/twiddle/w%.count: $(PART_SYNTH_INPUTS)
+	@mkdir -p $(@D)
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PART_CONFIG) WORK_HOME=build/twiddle/w$* \
+	  NUM_CORES=1 CORNER=WC DONT_USE_CELLS="$(PART_DONT_USE)" VERILOG_TOP_PARAMS="TWIDDLE_BITS $*" \
+	  do-yosys-canonicalize do-yosys > build/twiddle/w$*.log 2>&1
+	@awk '/=== design hierarchy ===/ {found = 1} found && $$3 == "bpmd_part" {print "TWIDDLE_BITS=$* cells=" $$1; exit}' \
+	  build/twiddle/w$*/reports/asap7/bpmd_part/base/synth_stat.txt > $@
+	@test -s $@ || { echo "twiddle-trial: no cell count for W=$*"; exit 1; }
