@@ -299,3 +299,129 @@ Transmit 0's control is a constant "add", so synthesis removes the inverting XOR
 accumulators (two channels, I and Q). A code-row select for transmit 0 then needs 4 x 19 = 76 XOR gates and four
 carry-ins in the one-cycle loop, not only a new decode. The spare cells are sized for this: at least 96 XOR2, 48 NAND2,
 48 NOR2, 32 two-input muxes and 24 flops beside the accumulator.
+
+Floorplan
+=========
+
+Partition
+---------
+
+Utilization is the standard-cell area (taps and ties included, fill and decap left out) over the placeable core,
+which is the core less the SRAMs and their 2 um halos. It is measured on the routed partition by
+``scripts/check_floorplan.tcl``. Sign-off's ``utilisation_pct`` counts the SRAMs too and is a different figure.
+
+The outline is sized from the synthesized netlist at ``TWIDDLE_BITS`` = 12:
+
+========================================================  =============
+quantity                                                  value
+========================================================  =============
+standard cells after synthesis                            2,531 um2
+scan flops in place of plain flops (1,297 flops)          +95 um2
+expected routed cell area, 1.15 times the scan netlist    3,020 um2
+eight SRAMs of 16.72 x 42 um                              5,618 um2
+placeable core at the chosen outline                      6,019 um2
+expected routed utilization                               about 52%
+========================================================  =============
+
+The die is 104.058 um wide and 125.28 um tall, with the core 0.54 um inside. The width follows from the two SRAM rows:
+four macros of 16.72 um and two 10 um pin channels take 86.9 um, and the rows east of the SRAMs keep 14 um, since a
+shorter row beside a macro gets no tap cell. That row width puts the expected figure one point under 53%.
+
+The SRAMs stand in two rows of four. Buffer 0 is the north row and buffer 1 the south row, slot 0 at the west end. In
+each row slot 0 (mirrored, pins east) faces slot 1 (pins west) across a 10 um pin channel, slots 1 and 2 stand back to
+back, and slot 2 (mirrored) faces slot 3 across the second channel. The pin channels carry the SRAM wiring and hold
+buffers, under soft placement blockages. The band between the rows is 40 um deep and holds the bank mux and the
+rotator, with the accumulator at its east end beside the port strip. The spare cells for the code-row select sit beside
+the accumulator, in a region placed at 65% density.
+
+Every signal pin is on the east edge, the spine side, alternating M4 and M6, in the order of
+``flow/bpmd_part/pin_order.txt`` from south to north. ``clk`` is at the middle of the edge. ``vc_data`` faces the band
+where the accumulator sits, and ``wr_data`` takes the north end.
+
+The SRAM read path at the slow corner has the SRAM's 218 ps clock-to-output with its 10% derate (240 ps), about 20 ps
+of wire to the band, two gates of one-hot AND-OR mux and the read register's setup, against a 937.5 ps period less
+28 ps of uncertainty. The SRAM clock branch leads the registers (see below), which adds its lead to this path and takes
+it from the SRAM input paths. At placement the read path has 393 ps of slack with an ideal clock.
+
+Top
+---
+
+The top is two columns of four partitions on either side of a spine, above a 50 um band along the south edge. The west
+column is unmirrored with its pins east, and the east column is mirrored (MY) with its pins west, so every partition
+faces the spine. Pair q (partitions 2q and 2q+1) is the q-th row from the south. The partitions of a column are 6 um
+apart. The band holds the input registers under the FFT pins (west half), the output registers under the angle-engine
+pins (east half), and the sequencer, phase generator, table SRAM and register port near the middle. The scripts
+``flow/bpmd_top/floorplan.tcl`` and ``flow/bpmd_top/macros.tcl`` derive the die from the partition's outline.
+
+Every spine signal passes two register stages between the band and a partition, a mid-spine stage and a pair tap
+stage, and the same two on the way back. The stages of pair q are placed at a third and two thirds of the distance
+from the band to the pair, so the longest hop is under 200 um. At the slow corner a register-to-register hop of
+200 um on M5 to M7 with repeaters takes about 150 ps, well inside the period.
+
+Clock structure
+===============
+
+In the partition, ``clk`` enters at the middle of the east edge. The eight SRAM clock pins hang on an earlier branch
+than the registers, at least 70 ps ahead at the fast corner (about 115 ps at the slow corner, since buffer delays
+shrink by about 40% from slow to fast). The lead gives the read path setup margin and covers the SRAM inputs' 50 ps
+hold requirement, which their typical-only view keeps at every corner, without a hold buffer on every SRAM input.
+The SRAM input paths keep about 700 ps at the slow corner after the lead.
+
+In the top, ``clk`` enters at the middle of the south edge. A trunk runs up the spine with one tap for each pair,
+padded so that every tap has the same delay. Each tap drives both partitions' ``clk`` pins and that pair's spine
+registers, balanced to the partitions' port registers. The band's registers hang on the trunk's root.
+
+The top's port delays count from the mean clock arrival at its port registers, as the SoC's clock is balanced to
+them. The insertion delay from the ``clk`` pin to the band's port registers is given to integration with each release
+of the views, so that the SoC can match it.
+
+Clock gates are ASAP7 ICG cells behind ``bpmd_clock_gate``. Their test enable is ``scan_en``, so every gated register
+shifts in shift mode.
+
+Power
+=====
+
+There is one supply pair, VDD and VSS. The partition grid has M1 and M2 rails, M5 and M6 straps and an M4-to-M5 grid
+over the SRAMs, whose supply bars are on M4. Its supply pins are the M6 straps. The top has M7 straps across the
+partitions' M6 pins, and wide M8 and M9 straps fed at the SoC's micro-bumps: 16 um pads on a 40 um pitch for each rail,
+VDD and VSS interleaved. Each bump is given to sign-off as source points on the M9 straps under its pad.
+
+The static drop limit of 3% is shared out as 0.5% in the partition and 2.5% in the top, since the two drops add. At
+about 50 mW a partition (4.5 W/mm2 over its area) and 3.5 mW for each SRAM, the partition's own grid drops about 0.2%
+and the top's about 2.3%, scaled from a measured ASAP7 case of 1.3% at 1.6 W/mm2 with 50 um bumps.
+
+Signals use M2 to M6 in the partition and M2 to M7 in the top. M8 and M9 carry power alone. Flops and clock buffers
+are LVT, and SLVT stays under 35% of the cells at each level.
+
+Timing budgets
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 12 46
+
+   * - Ports
+     - Input max
+     - Output max
+     - Reason
+   * - partition ``wr_``, ``rd_``, ``ph_``, ``cfg_``, ``rst_n``, ``vc_``
+     - 562.5 ps
+     - 562.5 ps
+     - The top's tap register, up to 60 um of spine wire and the skew between the levels need about 240 ps at SS.
+       The pin register inside needs about 110 ps.
+   * - top ``fft_``
+     - 420 ps
+     -
+     - specification
+   * - top ``ang_``
+     -
+     - 470 ps
+     - specification
+   * - top ``reg_``
+     - 1.6 ns
+     - 1.6 ns
+     - specification
+
+Partition inputs have a minimum delay of 15 ps and outputs -15 ps, which covers the tap register's clock-to-output at
+the fast corner less its derate and 15 ps of skew. In shift mode every budget is 60% of the 10 ns period. All budgets
+count from the mean clock arrival at the port registers.

@@ -3,12 +3,13 @@
 module bpmd_complex_multiplier #(
   parameter int TWIDDLE_BITS = 16
 ) (
+  input  logic                           clk,
   input  logic                           products_clk,
   input  logic                           sums_clk,
   input  logic signed [15:0]             sample_i,
   input  logic signed [15:0]             sample_q,
-  input  logic signed [TWIDDLE_BITS-1:0] cosine,
-  input  logic signed [TWIDDLE_BITS-1:0] sine,
+  input  logic signed [TWIDDLE_BITS-1:0] ph_cos,
+  input  logic signed [TWIDDLE_BITS-1:0] ph_sin,
   output logic signed [16:0]             rotated_i,
   output logic signed [16:0]             rotated_q
 );
@@ -17,6 +18,8 @@ module bpmd_complex_multiplier #(
   localparam int SUM_BITS = 17 + TWIDDLE_BITS;
   localparam logic signed [SUM_BITS-1:0] HALF = 1 <<< (TWIDDLE_BITS - 2);
 
+  logic signed [TWIDDLE_BITS-1:0] cosine;
+  logic signed [TWIDDLE_BITS-1:0] sine;
   logic signed [HIGH_BITS-1:0]  cosine_high;
   logic signed [HIGH_BITS-1:0]  sine_high;
   logic signed [8:0]            cosine_low;
@@ -31,6 +34,14 @@ module bpmd_complex_multiplier #(
   logic signed [24:0]           is_low;
   logic signed [SUM_BITS-1:0]   sum_i;
   logic signed [SUM_BITS-1:0]   sum_q;
+
+  // Register the twiddle at the pin, once for each channel
+  // Each bit feeds four partial-product arrays in each channel, so one shared register needed a buffer tree
+  // that cost 264 ps at the slow corner.
+  always_ff @(posedge clk) begin
+    cosine <= ph_cos;
+    sine <= ph_sin;
+  end
 
   // Split each twiddle into a signed high part and an unsigned low byte
   // A full 16 x 16 product does not fit one cycle at the slow corner, so stage 1 forms eight 16 x 8 products and

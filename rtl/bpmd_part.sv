@@ -35,8 +35,6 @@ module bpmd_part #(
   logic                    read_buffer;
   logic [1:0]              read_slot;
   logic [7:0]              read_bin;
-  logic [TWIDDLE_BITS-1:0] twiddle_cosine;
-  logic [TWIDDLE_BITS-1:0] twiddle_sine;
   logic                    link_in;
   logic                    sample_valid;
   logic [1:0]              sample_slot;
@@ -51,9 +49,7 @@ module bpmd_part #(
   // Leave the chains to scan insertion
   assign scan_out = 4'd0;
 
-  bpmd_part_ports #(
-    .TWIDDLE_BITS (TWIDDLE_BITS)
-  ) u_ports (
+  bpmd_part_ports u_ports (
     .clk            (clk),
     .scan_en        (scan_en),
     .rst_n          (rst_n),
@@ -66,8 +62,6 @@ module bpmd_part #(
     .rd_buffer      (rd_buffer),
     .rd_slot        (rd_slot),
     .rd_bin         (rd_bin),
-    .ph_cos         (ph_cos),
-    .ph_sin         (ph_sin),
     .cfg_sdi        (cfg_sdi),
     .reset          (reset),
     .write_valid    (write_valid),
@@ -79,8 +73,6 @@ module bpmd_part #(
     .read_buffer    (read_buffer),
     .read_slot      (read_slot),
     .read_bin       (read_bin),
-    .twiddle_cosine (twiddle_cosine),
-    .twiddle_sine   (twiddle_sine),
     .link_in        (link_in)
   );
 
@@ -111,8 +103,8 @@ module bpmd_part #(
     .sample_valid   (sample_valid),
     .sample_slot    (sample_slot),
     .sample         (sample),
-    .twiddle_cosine (twiddle_cosine),
-    .twiddle_sine   (twiddle_sine),
+    .ph_cos         (ph_cos),
+    .ph_sin         (ph_sin),
     .rotated_valid  (rotated_valid),
     .rotated_slot   (rotated_slot),
     .rotated        (rotated)

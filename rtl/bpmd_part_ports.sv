@@ -1,8 +1,6 @@
 // Partition input port registers
 
-module bpmd_part_ports #(
-  parameter int TWIDDLE_BITS = 16
-) (
+module bpmd_part_ports (
   input  logic                    clk,
   input  logic                    scan_en,
   input  logic                    rst_n,
@@ -15,8 +13,6 @@ module bpmd_part_ports #(
   input  logic                    rd_buffer,
   input  logic [1:0]              rd_slot,
   input  logic [7:0]              rd_bin,
-  input  logic [TWIDDLE_BITS-1:0] ph_cos,
-  input  logic [TWIDDLE_BITS-1:0] ph_sin,
   input  logic                    cfg_sdi,
   output logic                    reset,
   output logic                    write_valid,
@@ -28,8 +24,6 @@ module bpmd_part_ports #(
   output logic                    read_buffer,
   output logic [1:0]              read_slot,
   output logic [7:0]              read_bin,
-  output logic [TWIDDLE_BITS-1:0] twiddle_cosine,
-  output logic [TWIDDLE_BITS-1:0] twiddle_sine,
   output logic                    link_in
 );
 
@@ -53,13 +47,12 @@ module bpmd_part_ports #(
     end
   end
 
-  // Register the read command and twiddle
+  // Register the read command
+  // The twiddle has its port registers in the rotator, one set beside each channel's multiplier.
   always_ff @(posedge clk) begin
     read_buffer <= rd_buffer;
     read_slot <= rd_slot;
     read_bin <= rd_bin;
-    twiddle_cosine <= ph_cos;
-    twiddle_sine <= ph_sin;
   end
 
   // Gate the write command on its valid

@@ -9,8 +9,8 @@ module bpmd_rotator #(
   input  logic                    sample_valid,
   input  logic [1:0]              sample_slot,
   input  logic [63:0]             sample,
-  input  logic [TWIDDLE_BITS-1:0] twiddle_cosine,
-  input  logic [TWIDDLE_BITS-1:0] twiddle_sine,
+  input  logic [TWIDDLE_BITS-1:0] ph_cos,
+  input  logic [TWIDDLE_BITS-1:0] ph_sin,
   output logic                    rotated_valid,
   output logic [1:0]              rotated_slot,
   output logic [1:0][1:0][16:0]   rotated
@@ -41,12 +41,13 @@ module bpmd_rotator #(
     bpmd_complex_multiplier #(
       .TWIDDLE_BITS (TWIDDLE_BITS)
     ) u_multiplier (
+      .clk          (clk),
       .products_clk (products_clk),
       .sums_clk     (sums_clk),
       .sample_i     (sample[32*channel+15:32*channel]),
       .sample_q     (sample[32*channel+31:32*channel+16]),
-      .cosine       (twiddle_cosine),
-      .sine         (twiddle_sine),
+      .ph_cos       (ph_cos),
+      .ph_sin       (ph_sin),
       .rotated_i    (rotated[channel][0]),
       .rotated_q    (rotated[channel][1])
     );

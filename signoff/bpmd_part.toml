@@ -26,3 +26,26 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and the chains are stitched after placement"
+
+# Port budgets
+# The top's pair tap registers drive every input and capture every output a short spine hop away. The outside
+# takes 60% of the period, since the partition registers every port at the pin and needs about 110 ps inside.
+[[timing.port]]
+name = "clk"
+driver = "BUFx8_ASAP7_75t_L"
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.015, 0.5625]
+output_ns = [-0.015, 0.5625]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.015, 6.0]
+output_ns = [-0.015, 6.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4

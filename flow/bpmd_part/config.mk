@@ -1,0 +1,64 @@
+# bpmd_part flow settings
+
+export DESIGN_NAME     = bpmd_part
+export DESIGN_NICKNAME = bpmd_part
+export PLATFORM        = asap7
+
+# Libraries
+# The first Vt named gives the flops and clock buffers.
+export ASAP7_USE_VT    = LVT RVT SLVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# Timing corners for every OpenROAD stage, with the SRAM's typical view in both
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# Sources and constraints
+export VERILOG_FILES = $(addprefix rtl/, \
+  bpmd_part.sv \
+  bpmd_part_ports.sv \
+  bpmd_bank.sv \
+  bpmd_sram_256x64.sv \
+  bpmd_clock_gate.sv \
+  bpmd_rotator.sv \
+  bpmd_complex_multiplier.sv \
+  bpmd_accumulator.sv \
+  bpmd_sign_decode.sv \
+  bpmd_link_slave.sv)
+export SDC_FILE = constraints/bpmd_part.func.sdc
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+
+# Keep the units as modules but flatten the small wrappers and sign decodes, so that constant controls
+# reach the accumulators
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 100
+
+# Map adders without the kit's full-adder cells and build the multipliers with Booth recoding. Without
+# Booth recoding the first RTL's 16 x 16 products missed the clock by 18 ps before placement.
+export SYNTH_ARGS     = -noabc -booth
+export ADDER_MAP_FILE =
+
+# Floorplan
+# The outline holds 1.15 times the synthesized scan netlist at 52% of the core left beside the SRAMs and
+# their halos, with the band between the SRAM rows 40 um deep. The rows east of the SRAMs are kept 14 um
+# wide, since shorter rows beside a macro get no taps, which puts the figure 1 point under the 53% target.
+export DIE_AREA            = 0 0 104.058 125.28
+export CORE_AREA           = 0.54 0.54 103.518 124.74
+export FOOTPRINT_TCL       = flow/bpmd_part/pins.tcl
+export MACRO_PLACEMENT_TCL = flow/bpmd_part/floorplan.tcl
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+export TAPCELL_TCL         = flow/bpmd_part/tapcell.tcl
+export PDN_TCL             = flow/bpmd_part/pdn.tcl
+export POST_FLOORPLAN_TCL  = flow/bpmd_part/scan_flops.tcl
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M6
+
+# Placement
+export PLACE_DENSITY         = 0.62
+export POST_GLOBAL_PLACE_TCL = flow/bpmd_part/spares.tcl
+export PRE_DETAIL_PLACE_TCL  = flow/bpmd_part/repair.tcl
