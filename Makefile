@@ -27,10 +27,10 @@ model-test:
 function: function-part function-top
 
 function-part:
-	signoff run signoff/bpmd_part.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/ci/function/bpmd_part
+	signoff run signoff/bpmd_part.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/ci/function/bpmd_part
 
 function-top:
-	signoff run signoff/bpmd_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/ci/function/bpmd_top
+	signoff run signoff/bpmd_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/ci/function/bpmd_top
 
 # Judge constraints and taps before routing
 early: early-part early-top
@@ -39,7 +39,11 @@ early-part: part-place
 	signoff run signoff/bpmd_part.toml -j $(SIGNOFF_JOBS) --early $(PART_RESULTS)/3_place.odb --out build/ci/early/bpmd_part
 
 early-top: top-synth
-	signoff run signoff/bpmd_top.toml -j $(SIGNOFF_JOBS) --early $(TOP_RESULTS)/1_synth.v --out build/ci/early/bpmd_top
+	signoff run signoff/bpmd_top.toml -j $(SIGNOFF_JOBS) --early $(TOP_RESULTS)/1_2_yosys.v --out build/ci/early/bpmd_top
+
+# Hold the placed partition to the floorplan and scan targets
+floorplan-check: part-place
+	openroad -no_init -exit -db $(PART_RESULTS)/3_place.odb scripts/check_floorplan.tcl
 
 ci: model-test function part-place floorplan-check early
 	@echo "ci: all steps passed"

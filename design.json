@@ -14,6 +14,7 @@
     "rtl/bpmd_part.sv",
     "rtl/bpmd_sram_256x32.sv",
     "rtl/bpmd_reset.sv",
+    "rtl/bpmd_spine_feed.sv",
     "rtl/bpmd_input_fanout.sv",
     "rtl/bpmd_output_gather.sv",
     "rtl/bpmd_sequencer.sv",

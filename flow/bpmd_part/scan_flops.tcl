@@ -51,5 +51,8 @@ foreach inst [$block getInsts] {
 # Release scan_en for the rest of the flow, so that repair buffers its tree and times the shift paths.
 # The func and shift constraints hold it for sign-off. It changes only between shift and capture, a shift
 # cycle apart, so the flow gives its tree the whole functional cycle rather than the spine budget.
-unset_case_analysis [get_ports scan_en]
-set_input_delay 0 -clock clk [get_ports scan_en]
+# The top keeps scan_en held, since its partitions' views carry no shift arcs to time.
+if {![info exists ::env(SCAN_EN_HELD)]} {
+  unset_case_analysis [get_ports scan_en]
+  set_input_delay 0 -clock clk [get_ports scan_en]
+}

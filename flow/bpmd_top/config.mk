@@ -1,0 +1,79 @@
+# bpmd_top flow settings
+
+ABSTRACT_DIR ?= build/abstract
+
+# Design
+export PLATFORM = asap7
+export DESIGN_NAME = bpmd_top
+export DESIGN_NICKNAME = bpmd_top
+export WORK_HOME ?= build/flow/bpmd_top
+
+# Libraries
+# Flops and clock buffers come from the first threshold named. The clock gate wrapper instantiates an RVT cell.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_MACRO_SLOW_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_MACRO_FAST_LIBS)
+
+# Macros
+# The table SRAM has one typical view, so both corners read it. The partition is a hardened block with one view
+# for each corner, written by abstract.tcl.
+TABLE_SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+TOP_MACRO_SLOW_LIBS = $(TABLE_SRAM_LIB) $(ABSTRACT_DIR)/bpmd_part_slow.lib
+TOP_MACRO_FAST_LIBS = $(TABLE_SRAM_LIB) $(ABSTRACT_DIR)/bpmd_part_fast.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(ABSTRACT_DIR)/bpmd_part.lef
+export ADDITIONAL_LIBS = $(TOP_MACRO_SLOW_LIBS)
+
+# Synthesis
+# The partition enters as a black box through its Liberty view.
+export VERILOG_FILES = $(addprefix rtl/, \
+  bpmd_top.sv \
+  bpmd_reset.sv \
+  bpmd_reg_port.sv \
+  bpmd_reg_file.sv \
+  bpmd_link_master.sv \
+  bpmd_sequencer.sv \
+  bpmd_phase_gen.sv \
+  bpmd_input_fanout.sv \
+  bpmd_spine_feed.sv \
+  bpmd_output_gather.sv \
+  bpmd_sync.sv \
+  bpmd_clock_gate.sv \
+  bpmd_sram_256x32.sv)
+export SYNTH_HDL_FRONTEND = slang
+
+# Keep each pair's spine stages whole
+# Flat synthesis merges the four pairs' equal valid, reset and twiddle registers into one, which then drives the
+# whole spine from the band.
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 100
+export SDC_FILE = constraints/bpmd_top.func.sdc
+
+# Leave adders to ABC, since the kit's full and half adder cells are slow at SS
+export ADDER_MAP_FILE =
+
+# Floorplan
+# floorplan.tcl sizes the die and core from the partition outline.
+export PRE_FLOORPLAN_TCL = flow/bpmd_top/floorplan.tcl
+export FOOTPRINT_TCL = flow/bpmd_top/pins.tcl
+export PIN_ORDER_FILE = flow/bpmd_top/pin_order.txt
+export MACRO_PLACEMENT_TCL = flow/bpmd_top/macros.tcl
+export POST_MACRO_PLACE_TCL = flow/bpmd_top/regions.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 3
+export PDN_TCL = flow/bpmd_top/pdn.tcl
+
+# Scan flops
+# The partition's swap script serves the top too. The top keeps scan_en held at 0 in the flow.
+export POST_FLOORPLAN_TCL = flow/bpmd_part/scan_flops.tcl
+export SCAN_EN_HELD = 1
+
+# Placement
+# Skip the detailed placement optimizer, which moves port registers out of their regions
+export ENABLE_DPO = 0
+export POST_DETAIL_PLACE_TCL = flow/bpmd_top/place.tcl
+export SKIP_REPORT_METRICS = 1
+
+# Final report
+export PRE_FINAL_REPORT_TCL = flow/bpmd_top/layer_rc.tcl

@@ -1,0 +1,104 @@
+# bpmd_top flow targets
+
+TOP_FLOW_DIR := flow/bpmd_top
+TOP_WORK := build/flow/bpmd_top
+TOP_RESULTS := $(TOP_WORK)/results/asap7/bpmd_top/base
+ABSTRACT_DIR := build/abstract
+PART_VIEWS ?= $(ABSTRACT_DIR)
+PART_RESULTS := build/flow/bpmd_part/results/asap7/bpmd_part/base
+
+# Run ORFS on the top
+# The platform overwrites DONT_USE_CELLS, so the list goes on the command line. DFFHQx4 is left out because it has
+# no scan twin.
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(TOP_FLOW_DIR)/config.mk \
+	WORK_HOME=$(TOP_WORK) \
+	ABSTRACT_DIR=$(PART_VIEWS) \
+	NUM_CORES=4 \
+	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*"
+
+# Key each stage on a hash of its inputs
+# A key file changes only when an input's content does, so a stage reruns after a real change and not after a touch.
+define top_key
+	@mkdir -p $(@D)
+	@sha256sum $(1) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+# Stage inputs
+TOP_VIEWS = $(PART_VIEWS)/bpmd_part.lef $(PART_VIEWS)/bpmd_part_slow.lib $(PART_VIEWS)/bpmd_part_fast.lib
+# Synthesis hashes every RTL file, a superset of the top's own list in config.mk.
+TOP_SYNTH_INPUTS = $(sort $(wildcard rtl/*.sv)) constraints/bpmd_top.func.sdc $(TOP_FLOW_DIR)/config.mk \
+	$(TOP_FLOW_DIR)/level.mk $(PART_VIEWS)/bpmd_part_slow.lib
+TOP_FLOORPLAN_INPUTS = $(TOP_WORK)/synth.key $(TOP_VIEWS) $(addprefix $(TOP_FLOW_DIR)/, \
+	floorplan.tcl pins.tcl pin_order.txt macros.tcl regions.tcl pdn.tcl) flow/bpmd_part/scan_flops.tcl
+TOP_PLACE_INPUTS = $(TOP_WORK)/floorplan.key $(TOP_FLOW_DIR)/place.tcl
+
+.PHONY: top-synth top-floorplan top-place top-image part-abstract bpmd-top-force
+
+# Synthesis
+$(TOP_WORK)/synth.key: bpmd-top-force $(TOP_VIEWS)
+	$(call top_key,$(TOP_SYNTH_INPUTS))
+
+$(TOP_RESULTS)/1_synth.odb: $(TOP_WORK)/synth.key
+	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+top-synth: $(TOP_RESULTS)/1_synth.odb
+
+# Floorplan, pins, macros and power grid
+$(TOP_WORK)/floorplan.key: bpmd-top-force $(TOP_WORK)/synth.key
+	$(call top_key,$(TOP_FLOORPLAN_INPUTS))
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_WORK)/floorplan.key $(TOP_RESULTS)/1_synth.odb
+	$(TOP_ORFS) do-floorplan
+
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+
+# Placement
+$(TOP_WORK)/place.key: bpmd-top-force $(TOP_WORK)/floorplan.key
+	$(call top_key,$(TOP_PLACE_INPUTS))
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_WORK)/place.key $(TOP_RESULTS)/2_floorplan.odb
+	$(TOP_ORFS) do-place
+
+top-place: $(TOP_RESULTS)/3_place.odb
+
+# Partition views
+# Take the partition's latest database, placed or only floorplanned. Views from either are estimates until the
+# partition is routed.
+PART_DB = $(firstword $(wildcard $(PART_RESULTS)/3_place.odb $(PART_RESULTS)/2_floorplan.odb))
+PART_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+part_libs = $(foreach vt,LVT RVT SLVT,$(PART_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(PART_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz $(PART_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(PART_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib $(PART_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
+	$(PART_LIB_DIR)/fakeram_256x64.lib
+PART_LIBS_slow = $(call part_libs,SS)
+PART_LIBS_fast = $(call part_libs,FF)
+PART_LIBS_typical = $(call part_libs,TT)
+
+$(ABSTRACT_DIR)/abstract.key: bpmd-top-force
+	@test -n "$(PART_DB)" || { echo "part-abstract: no partition database under $(PART_RESULTS)"; exit 1; }
+	$(call top_key,$(PART_DB) constraints/bpmd_part.func.sdc $(TOP_FLOW_DIR)/abstract.tcl)
+
+# Write one corner's views in a session of its own, so that the fast view keeps its own clock-to-output
+define part_view
+	ABSTRACT_CORNER=$(1) ABSTRACT_DIR=$(ABSTRACT_DIR) PART_DB=$(PART_DB) \
+	PART_SDC=constraints/bpmd_part.func.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	ABSTRACT_LIBS="$(PART_LIBS_$(1))" \
+	openroad -exit -no_init -threads 4 $(TOP_FLOW_DIR)/abstract.tcl > $(ABSTRACT_DIR)/abstract_$(1).log 2>&1 \
+		|| { tail -20 $(ABSTRACT_DIR)/abstract_$(1).log; exit 1; }
+endef
+
+$(ABSTRACT_DIR)/bpmd_part.lef $(ABSTRACT_DIR)/bpmd_part_slow.lib $(ABSTRACT_DIR)/bpmd_part_typical.lib \
+		$(ABSTRACT_DIR)/bpmd_part_fast.lib &: $(ABSTRACT_DIR)/abstract.key
+	@echo "Writing partition views from $(PART_DB)"
+	$(call part_view,slow)
+	$(call part_view,typical)
+	$(call part_view,fast)
+
+part-abstract: $(ABSTRACT_DIR)/bpmd_part.lef
+
+# Placement picture
+top-image: $(TOP_RESULTS)/3_place.odb
+	@mkdir -p runs
+	QT_QPA_PLATFORM=offscreen $(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/image.tcl IMAGE_STAGE=3_place IMAGE_DIR=runs
