@@ -354,9 +354,13 @@ pins (east half), and the sequencer, phase generator, table SRAM and register po
 ``flow/bpmd_top/floorplan.tcl`` and ``flow/bpmd_top/macros.tcl`` derive the die from the partition's outline.
 
 Every spine signal passes two register stages between the band and a partition, a mid-spine stage and a pair tap
-stage, and the same two on the way back. The stages of pair q are placed at a third and two thirds of the distance
-from the band to the pair, so the longest hop is under 200 um. At the slow corner a register-to-register hop of
-200 um on M5 to M7 with repeaters takes about 150 ps, well inside the period.
+stage, and the same two on the way back. Each pair's stages toward the partitions are one module, kept whole in
+synthesis, so that no register is shared between pairs. The placer puts the stages along the spine between the band
+and their pair. The farthest pair's partitions sit about 450 um up the spine, so each of its three hops is 150 to
+200 um long. At placement the slowest hops, those of pair 3, kept 291 to 526 ps of slack at SS with an ideal clock.
+
+The die follows from the partition outline: two partitions of 104.06 um, two 1 um halos, 2 um edges and the 44 um
+spine give 260 um, and four partitions of 125.28 um, three 6 um channels, the 50 um band and 2 um of edge give 572 um.
 
 Clock structure
 ===============
