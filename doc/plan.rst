@@ -360,7 +360,7 @@ and their pair. The farthest pair's partitions sit about 450 um up the spine, so
 200 um long. At placement the slowest hops, those of pair 3, kept 291 to 526 ps of slack at SS with an ideal clock.
 
 The die follows from the partition outline: two partitions of 104.06 um, two 1 um halos, 2 um edges and the 44 um
-spine give 260 um, and four partitions of 125.28 um, three 6 um channels, the 50 um band and 2 um of edge give 572 um.
+spine give 258 um, and four partitions of 125.28 um, three 6 um channels, the 50 um band and 2 um of edge give 572 um.
 
 Clock structure
 ===============
