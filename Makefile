@@ -10,6 +10,7 @@ SIGNOFF_JOBS ?= 8
 
 include flow/bpmd_part/level.mk
 include flow/bpmd_top/level.mk
+include scripts/checks.mk
 
 .PHONY: twiddle-trial help ci model-test function function-part function-top early early-part early-top floorplan-check signoff
 
@@ -17,7 +18,9 @@ help:
 	@echo "make ci          model test, benches and mutants, partition through placement, early checks"
 	@echo "make part-place  partition flow through detailed placement"
 	@echo "make top-place   top flow through placement, with the partition's views"
-	@echo "make signoff     every level from a clean checkout to sign-off"
+	@echo "make part-final  partition through routing, fill and GDS; part-views writes its views for the top"
+	@echo "make top-final   top through routing, fill and GDS (PART_VIEWS=build/views for the routed partition)"
+	@echo "make signoff     every level from a clean checkout to GDS, sign-off and the own checks"
 
 # Check the model
 model-test:
@@ -39,14 +42,14 @@ early-part: part-place
 	signoff run signoff/bpmd_part.toml -j $(SIGNOFF_JOBS) --early $(PART_RESULTS)/3_place.odb --out build/ci/early/bpmd_part
 
 early-top: top-synth
-	signoff run signoff/bpmd_top.toml -j $(SIGNOFF_JOBS) --early $(TOP_RESULTS)/1_2_yosys.v --out build/ci/early/bpmd_top
+	signoff run signoff/bpmd_top.toml -j $(SIGNOFF_JOBS) -D part_views=$(PART_VIEWS) --early $(TOP_RESULTS)/1_2_yosys.v --out build/ci/early/bpmd_top
 
 # Hold the placed partition to the floorplan and scan targets
 floorplan-check: part-place
 	openroad -no_init -exit -db $(PART_RESULTS)/3_place.odb scripts/check_floorplan.tcl
 
-ci: model-test function part-place floorplan-check early
-	@echo "ci: 7 passed, 0 failed"
+ci: model-test check-reset-rtl function part-place floorplan-check early
+	@echo "ci: 8 passed, 0 failed"
 
 # Synthesize the partition at each twiddle width
 # The cell counts of this trial chose TWIDDLE_BITS (runs/twiddle-bits.rst).
@@ -63,3 +66,22 @@ build/twiddle/w%.count: $(PART_SYNTH_INPUTS)
 	@awk '/=== design hierarchy ===/ {found = 1} found && $$3 == "bpmd_part" {print "TWIDDLE_BITS=$* cells=" $$1; exit}' \
 	  build/twiddle/w$*/reports/asap7/bpmd_part/base/synth_stat.txt > $@
 	@test -s $@ || { echo "twiddle-trial: no cell count for W=$*"; exit 1; }
+
+# Rebuild every level to GDS, sign each off, then run the own checks
+# Every step runs even after a miss, so that one run shows all of them; the target fails if any step failed.
+SIGNOFF_STEPS := signoff-part signoff-top check-scan check-reset check-top-floorplan check-ir check-flat-timing
+
+signoff:
+	@failed=""; for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every step passed"
+
+signoff-part: part-final part-views
+	signoff run signoff/bpmd_part.toml -j $(SIGNOFF_JOBS) --out build/signoff/bpmd_part
+
+signoff-top: part-views
+	$(MAKE) --no-print-directory PART_VIEWS=build/views top-final
+	signoff run signoff/bpmd_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/bpmd_top
+
+.PHONY: signoff-part signoff-top

@@ -48,17 +48,23 @@ if {![dict exists $settings MAX_ROUTING_LAYER]} {
 }
 set routed 0
 set high_wires 0
+set path_iterator [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
   set routed 1
-  foreach shape [$wire getShapes] {
-    if {[$shape isVia]} continue
-    if {[[$shape getTechLayer] getRoutingLevel] > 6} {
-      incr high_wires
-      break
+  set highest 0
+  $path_iterator begin $wire
+  while {[$path_iterator getNextPath $path]} {
+    while {[$path_iterator getNextShape $path_shape]} {
+      set highest [expr {max($highest, [[odb::dbWirePathShape_layer_get $path_shape] getRoutingLevel])}]
     }
+  }
+  if {$highest > 6} {
+    incr high_wires
   }
 }
 if {$high_wires} {
@@ -249,6 +255,116 @@ if {!$flops} {
   fail "no flops found"
 } elseif {$scan_flops == $flops} {
   pass "$scan_flops of $flops flops are scan flops"
+}
+
+# Check the scan chains once they are stitched: scan_in[i] to scan_out[i] through flops and buffers only,
+# every functional flop on one chain, lengths within one flop, spare flops off the chains
+proc is_buffer {inst} {
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+proc loads_through_buffers {net} {
+  set loads {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {[is_buffer [$iterm getInst]]} {
+          set output [[$iterm getInst] findITerm Y]
+          if {[$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        } else {
+          lappend loads $iterm
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        lappend loads $bterm
+      }
+    }
+    set nets $next
+  }
+  return $loads
+}
+set scan_ports 0
+foreach index {0 1 2 3} {
+  set port [$block findBTerm "scan_in\[$index\]"]
+  if {$port ne "NULL" && [llength [loads_through_buffers [$port getNet]]]} {
+    incr scan_ports
+  }
+}
+if {!$scan_ports} {
+  puts "note no scan chains yet (they are stitched after detailed placement)"
+} else {
+  set before $failures
+  set on_chain {}
+  set lengths {}
+  foreach index {0 1 2 3} {
+    set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+    set length 0
+    set ended 0
+    while {!$ended} {
+      set scan_inputs {}
+      foreach load [loads_through_buffers $net] {
+        if {[string match *BTerm* $load]} {
+          if {[$load getName] eq "scan_out\[$index\]"} {
+            set ended 1
+          } elseif {[string match scan_out* [$load getName]]} {
+            fail "chain $index reaches [$load getName]"
+            set ended 1
+          }
+        } elseif {[[$load getMTerm] getName] eq "SI"} {
+          lappend scan_inputs [$load getInst]
+        }
+      }
+      if {$ended && [llength $scan_inputs]} {
+        fail "chain $index goes on past scan_out\[$index\] to [[lindex $scan_inputs 0] getName]"
+      }
+      if {$ended} break
+      if {[llength $scan_inputs] != 1} {
+        fail "chain $index splits or ends after $length flops, at net [$net getName]"
+        break
+      }
+      set flop [lindex $scan_inputs 0]
+      if {[dict exists $on_chain [$flop getName]]} {
+        fail "chain $index meets [$flop getName] a second time"
+        break
+      }
+      dict set on_chain [$flop getName] $index
+      incr length
+      set net [[$flop findITerm QN] getNet]
+      if {$net eq "NULL"} {
+        fail "chain $index ends at [$flop getName], whose QN is unconnected"
+        break
+      }
+    }
+    lappend lengths $length
+  }
+  set missing 0
+  set spares_on 0
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]]} {
+      if {[dict exists $on_chain [$inst getName]]} {
+        incr spares_on
+      }
+    } elseif {![dict exists $on_chain [$inst getName]]} {
+      incr missing
+    }
+  }
+  if {$missing} {
+    fail "$missing functional flops are on no scan chain"
+  }
+  if {$spares_on} {
+    fail "$spares_on spare flops are on a scan chain"
+  }
+  if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+    fail "scan chain lengths $lengths differ by more than one flop"
+  }
+  if {$failures == $before} {
+    pass "4 scan chains of $lengths flops"
+  }
 }
 
 # Check that every supply pin is connected

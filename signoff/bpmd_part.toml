@@ -49,3 +49,7 @@ input_ns = [0.015, 6.0]
 output_ns = [-0.015, 6.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# Power from the bench's sustained stream of range bins
+[power]
+workload = "+test=stream"

@@ -15,6 +15,10 @@ export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
+# Typical libraries for the partition's typical view alone
+# The platform lists the other thresholds' typical files only for the primary one, so take the slow list's names.
+export TYPICAL_LIB_FILES = $(subst _SS_,_TT_,$(WC_NLDM_LIB_FILES)) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
 # Sources and constraints
 export VERILOG_FILES = $(addprefix rtl/, \
   bpmd_part.sv \
@@ -62,3 +66,25 @@ export MAX_ROUTING_LAYER   = M6
 export PLACE_DENSITY         = 0.62
 export POST_GLOBAL_PLACE_TCL = flow/bpmd_part/spares.tcl
 export PRE_DETAIL_PLACE_TCL  = flow/bpmd_part/repair.tcl
+export POST_DETAIL_PLACE_TCL = flow/bpmd_part/scan_chains.tcl
+
+# Repair margins
+# Routing cost the first routed run 10 ps of setup slack after global route and pushed two nets 2% past
+# the slew limit, so repair aims that far inside both. Hold keeps 10 ps for the parasitics of routing.
+export SETUP_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN  = 10
+export SLEW_MARGIN        = 15
+export CAP_MARGIN         = 15
+
+# Clock tree
+# The SRAM clock pins come off the tree while it is built and get their own earlier branch after it. Timing
+# repair then runs in POST_CTS_TCL against port budgets measured from the built tree. SDC_FILE is unset in
+# that stage, so PART_SDC names the constraints there.
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export PRE_CTS_TCL            = flow/bpmd_part/cts_prepare.tcl
+export POST_CTS_TCL           = flow/bpmd_part/cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export PART_SDC               = constraints/bpmd_part.func.sdc
+
+# Final report
+export POST_FINAL_REPORT_TCL = flow/bpmd_part/final_timing.tcl

@@ -1,4 +1,4 @@
-# Placement picture and density map
+# Placement, density and routing pictures
 
 # Run from the project root with the flow's environment and the GUI drawing off screen, for example
 #   make -f $FLOW_HOME/Makefile DESIGN_CONFIG=flow/bpmd_part/config.mk WORK_HOME=build/flow/bpmd_part \
@@ -29,3 +29,13 @@ puts "Wrote $prefix.png"
 gui::set_display_controls "Heat Maps/Placement Density" visible true
 save_image -area $area -width 800 ${prefix}_density.png
 puts "Wrote ${prefix}_density.png"
+
+# Show the signal and clock wiring of a routed stage
+if {[regexp {^[56]_} $::env(IMAGE_STAGE)]} {
+  gui::set_display_controls "Heat Maps/Placement Density" visible false
+  gui::set_display_controls "Nets/Signal" visible true
+  gui::set_display_controls "Nets/Clock" visible true
+  gui::set_display_controls "Shape Types/Routing/*" visible true
+  save_image -area $area -width 800 ${prefix}_routing.png
+  puts "Wrote ${prefix}_routing.png"
+}

@@ -68,6 +68,7 @@ while {[llength $order] < $total} {
 }
 
 # Tie each group of eight spares to one tie-low cell, and clock the spare flops
+# The tie nets take a name of their own, since a netlist can't give a cell and a wire the same name.
 set tie_master [$db findMaster TIELOx1_ASAP7_75t_L]
 set tie_pin L
 set clock_net [[$block findBTerm clk] getNet]
@@ -80,7 +81,7 @@ foreach cell $order {
   if {$index % 8 == 0} {
     set group [expr {$index / 8}]
     set tie [odb::dbInst_create $block $tie_master spare_tie_$group]
-    set tie_net [odb::dbNet_create $block spare_tie_$group]
+    set tie_net [odb::dbNet_create $block spare_low_$group]
     [$tie findITerm $tie_pin] connect $tie_net
     $tie setLocation [expr {int($x)}] [expr {int($y)}]
     $tie setPlacementStatus PLACED
