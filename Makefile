@@ -85,3 +85,7 @@ signoff-top: part-views
 	signoff run signoff/bpmd_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/bpmd_top
 
 .PHONY: signoff-part signoff-top
+
+# Shrink the routed partition's picture for the README
+runs/bpmd_part_routed_small.png: runs/bpmd_part_6_final_routing.png
+	convert $< -resize 400x -colors 64 $@

@@ -70,6 +70,69 @@ named in the last column.
      - not run
      - not read
      - this table
+   * - ``bpmd_top``
+     - scan chains stitched, estimated partition views
+     - detailed placement
+     - +236.9
+     - 0
+     - +2.4
+     - not run
+     - not run
+     - not read
+     - ``scan-top.rst``
+   * - ``bpmd_top``
+     - bus pins inside the die
+     - detailed placement
+     - +170.0
+     - 0
+     - +3.1
+     - not run
+     - not run
+     - not read
+     - ``route-top.rst``
+   * - ``bpmd_top``
+     - trunk, taps and padding, estimated partition views
+     - clock tree
+     - +143.8
+     - 0
+     - +3.6
+     - not run
+     - not run
+     - not read
+     - ``clock-tree-top.rst``
+   * - ``bpmd_top``
+     - partition pin drivers upsized
+     - global route
+     - +128.7
+     - 0
+     - -1.3
+     - 0
+     - not run
+     - not read
+     - ``route-top.rst``
+   * - ``bpmd_top``
+     - same, extracted
+     - GDS
+     - -228.1
+     - -643.1
+     - -19.3
+     - 0
+     - 0 (router)
+     - 2,802
+     - ``route-top.rst``
+   * - ``bpmd_top``
+     - routed partition views
+     - clock tree, stopped by RSZ-0060
+     - -102.8
+     - not read
+     - -97.4 before repair
+     - not run
+     - not run
+     - not read
+     - ``clock-tree-top.rst``
+
+Every top row from the stitched scan chains onward, except the last, rests on partition views estimated from the
+placed partition, so its figures are estimates. The GDS row's figures come from the kit's extraction in the final report.
 
 The trial synthesis that chose ``TWIDDLE_BITS`` is in ``twiddle-bits.rst``. Hold at placement is read with an ideal
 clock and before any hold repair, so it shows only that no path is far off.

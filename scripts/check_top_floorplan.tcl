@@ -351,26 +351,9 @@ foreach bterm [$block getBTerms] {
 if {$high_pins} {
   fail "$high_pins signal pin shapes lie above $top_layer"
 }
-set routed 0
-set high_wires 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  set routed 1
-  foreach shape [$wire getShapes] {
-    if {[$shape isVia]} continue
-    if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
-      incr high_wires
-      break
-    }
-  }
-}
-if {$high_wires} {
-  fail "$high_wires signal nets are routed above $top_layer"
-}
+# Leave routed wires to sign-off's routing check, which holds them to the top layer
 if {$failures == $before} {
-  pass "signals up to $top_layer: MAX_ROUTING_LAYER $max_layer, pins[expr {$routed ? ", routed wires" : ", no routed wire yet"}]"
+  pass "signals up to $top_layer: MAX_ROUTING_LAYER $max_layer and pins"
 }
 
 # Check the SLVT share of the top's own logic cells, leaving out taps, fill, decap and the partitions

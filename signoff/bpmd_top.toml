@@ -98,6 +98,28 @@ from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each sampled by a two-flop synchronizer in its own domain"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_file.acknowledge_toggle", "u_reg_port.request_toggle"]
+reason = "request and acknowledge toggles, each sampled by a two-flop synchronizer in the other domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset.port_clear"]
+reason = "register-side handshake clear, synchronized into clk before it clears the clk side's handshake flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.request_address", "u_reg_port.request_write", "u_reg_port.request_write_data"]
+to = ["u_reg_file.address", "u_reg_file.link_write", "u_reg_file.table_write_data"]
+reason = "request words held from the request toggle's flip until the acknowledge, loaded on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_file.response_data"]
+to = ["u_reg_port.reg_rdata"]
+reason = "read data held from the acknowledge toggle's flip until the next request, loaded on the synchronized toggle"
+
 # Micro-bump feeds
 # Each bump is a 16 um pad on a 40 um pitch for its rail, over three M9 straps, with a feed point on each strap
 # at the pad's centre. The lines below were written by flow/bpmd_top/bump_sources.tcl from the top's floorplan.

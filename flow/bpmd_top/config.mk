@@ -25,6 +25,10 @@ TOP_MACRO_FAST_LIBS = $(TABLE_SRAM_LIB) $(ABSTRACT_DIR)/bpmd_part_fast.lib
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(ABSTRACT_DIR)/bpmd_part.lef
 export ADDITIONAL_LIBS = $(TOP_MACRO_SLOW_LIBS)
 
+# Merge the routed partition into the top's GDS
+PART_GDS ?= build/flow/bpmd_part/results/asap7/bpmd_part/base/6_final.gds
+export ADDITIONAL_GDS = $(PART_GDS)
+
 # Synthesis
 # The partition enters as a black box through its Liberty view.
 export VERILOG_FILES = $(addprefix rtl/, \
@@ -75,5 +79,20 @@ export ENABLE_DPO = 0
 export POST_DETAIL_PLACE_TCL = flow/bpmd_top/place.tcl
 export SKIP_REPORT_METRICS = 1
 
+# Clock tree
+# cts_prepare.tcl builds the trunk and taps and hands the tree builder only the nets below them. After the trees,
+# cts_finish.tcl hangs the partitions and the table SRAM, pads the taps into balance and repairs timing against
+# port budgets measured from the built tree. SDC_FILE is unset in that stage, so TOP_SDC names the constraints.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export PRE_CTS_TCL = flow/bpmd_top/cts_prepare.tcl
+export POST_CTS_TCL = flow/bpmd_top/cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_SDC = constraints/bpmd_top.func.sdc
+export HOLD_SLACK_MARGIN = 5
+
+# Global route
+export POST_GLOBAL_ROUTE_TCL = flow/bpmd_top/grt_repair.tcl
+
 # Final report
 export PRE_FINAL_REPORT_TCL = flow/bpmd_top/layer_rc.tcl
+export POST_FINAL_REPORT_TCL = flow/bpmd_top/final_timing.tcl

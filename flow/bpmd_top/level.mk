@@ -6,6 +6,7 @@ TOP_RESULTS := $(TOP_WORK)/results/asap7/bpmd_top/base
 ABSTRACT_DIR := build/abstract
 PART_VIEWS ?= $(ABSTRACT_DIR)
 PART_RESULTS := build/flow/bpmd_part/results/asap7/bpmd_part/base
+PART_GDS ?= build/flow/bpmd_part/results/asap7/bpmd_part/base/6_final.gds
 
 # Run ORFS on the top
 # The platform overwrites DONT_USE_CELLS, so the list goes on the command line. DFFHQx4 is left out because it has
@@ -14,6 +15,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(TOP_FLOW_DIR)/config.mk \
 	WORK_HOME=$(TOP_WORK) \
 	ABSTRACT_DIR=$(PART_VIEWS) \
+	PART_GDS=$(PART_GDS) \
 	NUM_CORES=4 \
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*"
 
@@ -32,9 +34,15 @@ TOP_SYNTH_INPUTS = $(sort $(wildcard rtl/*.sv)) constraints/bpmd_top.func.sdc $(
 	$(TOP_FLOW_DIR)/level.mk $(PART_VIEWS)/bpmd_part_slow.lib
 TOP_FLOORPLAN_INPUTS = $(TOP_WORK)/synth.key $(TOP_VIEWS) $(addprefix $(TOP_FLOW_DIR)/, \
 	floorplan.tcl pins.tcl pin_order.txt macros.tcl regions.tcl pdn.tcl) flow/bpmd_part/scan_flops.tcl
-TOP_PLACE_INPUTS = $(TOP_WORK)/floorplan.key $(TOP_FLOW_DIR)/place.tcl
+TOP_PLACE_INPUTS = $(TOP_WORK)/floorplan.key $(TOP_FLOW_DIR)/place.tcl $(TOP_FLOW_DIR)/scan_chains.tcl
+TOP_CTS_INPUTS = $(TOP_WORK)/place.key $(addprefix $(TOP_FLOW_DIR)/, \
+	cts_prepare.tcl cts_finish.tcl clock_tree.tcl clock_report.tcl)
+TOP_GRT_INPUTS = $(TOP_WORK)/cts.key $(TOP_FLOW_DIR)/grt_repair.tcl
+TOP_ROUTE_INPUTS = $(TOP_WORK)/grt.key
+TOP_FINAL_INPUTS = $(TOP_WORK)/route.key $(TOP_FLOW_DIR)/layer_rc.tcl $(TOP_FLOW_DIR)/final_timing.tcl $(PART_GDS)
 
-.PHONY: top-synth top-floorplan top-place top-image part-abstract bpmd-top-force
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-image top-route-image part-abstract \
+	bpmd-top-force
 
 # Synthesis
 $(TOP_WORK)/synth.key: bpmd-top-force $(TOP_VIEWS)
@@ -62,6 +70,42 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_WORK)/place.key $(TOP_RESULTS)/2_floorplan.odb
 	$(TOP_ORFS) do-place
 
 top-place: $(TOP_RESULTS)/3_place.odb
+
+# Clock tree and timing repair against the built tree
+$(TOP_WORK)/cts.key: bpmd-top-force $(TOP_WORK)/place.key
+	$(call top_key,$(TOP_CTS_INPUTS))
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_WORK)/cts.key $(TOP_RESULTS)/3_place.odb
+	$(TOP_ORFS) do-cts
+
+top-cts: $(TOP_RESULTS)/4_cts.odb
+
+# Global route
+$(TOP_WORK)/grt.key: bpmd-top-force $(TOP_WORK)/cts.key
+	$(call top_key,$(TOP_GRT_INPUTS))
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_WORK)/grt.key $(TOP_RESULTS)/4_cts.odb
+	$(TOP_ORFS) do-grt
+
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
+
+# Detailed route and fill
+$(TOP_WORK)/route.key: bpmd-top-force $(TOP_WORK)/grt.key
+	$(call top_key,$(TOP_ROUTE_INPUTS))
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_WORK)/route.key $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+top-route: $(TOP_RESULTS)/5_route.odb
+
+# Final report and GDS
+$(TOP_WORK)/final.key: bpmd-top-force $(TOP_WORK)/route.key
+	$(call top_key,$(TOP_FINAL_INPUTS))
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_WORK)/final.key $(TOP_RESULTS)/5_route.odb
+	$(TOP_ORFS) do-finish do-gds
+
+top-final: $(TOP_RESULTS)/6_final.gds
 
 # Partition views
 # Take the partition's latest database, placed or only floorplanned. Views from either are estimates until the
@@ -98,7 +142,11 @@ $(ABSTRACT_DIR)/bpmd_part.lef $(ABSTRACT_DIR)/bpmd_part_slow.lib $(ABSTRACT_DIR)
 
 part-abstract: $(ABSTRACT_DIR)/bpmd_part.lef
 
-# Placement picture
+# Placement and routed pictures
 top-image: $(TOP_RESULTS)/3_place.odb
 	@mkdir -p runs
 	QT_QPA_PLATFORM=offscreen $(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/image.tcl IMAGE_STAGE=3_place IMAGE_DIR=runs
+
+top-route-image: $(TOP_RESULTS)/6_final.gds
+	@mkdir -p runs
+	QT_QPA_PLATFORM=offscreen $(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/image.tcl IMAGE_STAGE=6_final IMAGE_DIR=runs

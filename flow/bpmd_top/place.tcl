@@ -1,6 +1,14 @@
-# Placed repair and timing at SS
+# Scan chains, placed repair and timing at SS
 
-# Repair the slew that legalization left on long spine wires
+# Stitch the chains by placement
+source [file join [file dirname [info script]] scan_chains.tcl]
+
+# Free scan_en, so that repair buffers its net and the shift paths, but leave its own paths untimed
+# It changes only between shift and capture, cycles apart, and sign-off holds it constant in each mode.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+
+# Repair the slew that legalization left on long spine wires, and the scan wiring
 estimate_parasitics -placement
 repair_design_helper
 detailed_placement

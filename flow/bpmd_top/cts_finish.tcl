@@ -1,0 +1,206 @@
+# Partition branches, tap balance and timing repair after the tree
+
+source [file join [file dirname [info script]] clock_tree.tcl]
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Hang each pair's partitions on a branch from the trunk repeater nearest their clock pins, with a leaf buffer
+# beside each pin
+set branch_master [$db findMaster BUFx12f_ASAP7_75t_L]
+set leaf_master [$db findMaster BUFx16f_ASAP7_75t_L]
+set partition_pins {0 {} 1 {} 2 {} 3 {}}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "bpmd_part"} continue
+  regexp {(\d+)\D*$} [$inst getName] -> index
+  dict lappend partition_pins [expr {$index / 2}] [$inst findITerm clk]
+}
+dict for {pair iterms} $partition_pins {
+  if {[llength $iterms] != 2} {
+    error "pair $pair has [llength $iterms] partition clock pins"
+  }
+  set xs [lmap iterm $iterms {[$iterm getBBox] xCenter}]
+  set y [[[lindex $iterms 0] getBBox] yCenter]
+  set nearest ""
+  foreach inst [$block getInsts] {
+    if {![string match clock_trunk_* [$inst getName]]} continue
+    set distance [expr {abs([lindex [$inst getLocation] 1] - $y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $inst
+      set best $distance
+    }
+  }
+  set branch [odb::dbInst_create $block $branch_master clock_partition_$pair]
+  set branch_net [odb::dbNet_create $block clock_partition_${pair}_out]
+  $branch_net setSigType CLOCK
+  [$branch findITerm A] connect [[$nearest findITerm Y] getNet]
+  [$branch findITerm Y] connect $branch_net
+  $branch setLocation [expr {([lindex $xs 0] + [lindex $xs 1]) / 2}] $y
+  $branch setPlacementStatus PLACED
+  foreach iterm $iterms x $xs {
+    set partition [[$iterm getInst] getName]
+    set leaf [odb::dbInst_create $block $leaf_master clock_${partition}]
+    set leaf_net [odb::dbNet_create $block clock_${partition}_out]
+    $leaf_net setSigType CLOCK
+    [$leaf findITerm A] connect $branch_net
+    [$leaf findITerm Y] connect $leaf_net
+    $iterm connect $leaf_net
+    $leaf setLocation $x $y
+    $leaf setPlacementStatus PLACED
+  }
+}
+
+# Put the table SRAM's clock pin on the leaf net of the nearest ungated band register
+# Its own branch would come out well ahead of the registers around it, and every SRAM input would then need
+# hold buffers.
+foreach inst [$block getInsts] {
+  if {![string match fakeram* [[$inst getMaster] getName]]} continue
+  set sram_pin [$inst findITerm clk]
+  set sram_x [[$sram_pin getBBox] xCenter]
+  set sram_y [[$sram_pin getBBox] yCenter]
+  set nearest ""
+  set best 1e12
+  foreach flop [$block getInsts] {
+    if {![string match SDFH* [[$flop getMaster] getName]]} continue
+    if {[clock_group [$flop getName]] ne "band"} continue
+    set leaf [[$flop findITerm CLK] getNet]
+    if {![string match BUF* [[[[$leaf getFirstOutput] getInst] getMaster] getName]]} continue
+    if {[clock_source $leaf] ne "clk"} continue
+    set box [$flop getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $sram_x) + abs(([$box yMin] + [$box yMax]) / 2 - $sram_y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $leaf
+    }
+  }
+  $sram_pin connect $nearest
+  puts "Clocked [$inst getName] from [$nearest getName], [format %.1f [expr {$best / double($dbu)}]] um away"
+}
+global_connect
+detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Find where each clk register's branch can be padded: its clock gate, or else the top buffer below its root
+# The tree builder clones a root buffer whose sinks lie far apart, so a clone counts as a root too.
+set ::root_pattern {^(clone_\d+_)?clock_(band|tap_\d)$}
+proc balance_point {iterm} {
+  global root_pattern
+  set net [$iterm getNet]
+  while {1} {
+    set driver [[$net getFirstOutput] getInst]
+    if {[string match ICG* [[$driver getMaster] getName]] || [regexp $root_pattern [$driver getName]]} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+    if {[regexp $root_pattern [[[$net getFirstOutput] getInst] getName]]} {
+      return $driver
+    }
+  }
+}
+set roots {}
+foreach inst [$block getInsts] {
+  if {[regexp $::root_pattern [$inst getName] -> clone group]} {
+    dict lappend roots [string map {tap_ ""} $group] [$inst getName]
+  }
+}
+set branch_pins {}
+set branch_group {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[clock_source [[$inst findITerm CLK] getNet]] ne "clk"} continue
+  set point [[balance_point [$inst findITerm CLK]] getName]
+  dict lappend branch_pins $point [string map {\\ ""} [$inst getName]]/CLK
+  dict set branch_group $point [clock_group [$inst getName]]
+}
+
+# Pad the taps, the branches below them and the partition branches until all arrive together at the slow corner
+# A whole tap or the band is padded while its latest branch is early, and single branches after that. Nothing is
+# padded past the latest arrival, so the branches end within one pad's delay of it. The partitions' port
+# registers sit their internal latency behind their clock pins.
+set latency [partition_latency slow]
+set pad_master BUFx4_ASAP7_75t_L
+set pad_delay 20.0
+set pad_count 0
+puts "Partition clock latency from its view: $latency ps at SS"
+for {set round 0} {$round < 12} {incr round} {
+  set arrivals {}
+  dict for {point pins} $branch_pins {
+    dict set arrivals [dict get $branch_group $point] $point [lindex [arrival_spread $pins slow] 0]
+  }
+  set partitions {}
+  dict for {pair iterms} $partition_pins {
+    set pins [lmap iterm $iterms {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+    dict set partitions $pair [expr {[lindex [arrival_spread $pins slow] 0] + $latency}]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $partitions]]
+  dict for {group points} $arrivals {
+    set latest [tcl::mathfunc::max $latest {*}[dict values $points]]
+  }
+  set pads {}
+  dict for {group points} $arrivals {
+    set count [expr {int(($latest - [tcl::mathfunc::max {*}[dict values $points]]) / $pad_delay)}]
+    if {$count > 0} {
+      foreach root [dict get $roots $group] {
+        dict set pads $root $count
+      }
+      continue
+    }
+    dict for {point arrival} $points {
+      set count [expr {int(($latest - $arrival) / $pad_delay)}]
+      if {$count > 0} {
+        dict set pads $point $count
+      }
+    }
+  }
+  dict for {pair arrival} $partitions {
+    set count [expr {int(($latest - $arrival) / $pad_delay)}]
+    if {$count > 0} {
+      dict set pads clock_partition_$pair $count
+    }
+  }
+  puts [format "Clock balance round %d: latest %.1f ps, %d pads, %s, partitions %s" $round $latest \
+    [tcl::mathop::+ 0 {*}[dict values $pads]] \
+    [join [lmap {group points} $arrivals {format "%s %.1f to %.1f" $group [tcl::mathfunc::min {*}[dict values $points]] \
+      [tcl::mathfunc::max {*}[dict values $points]]}] {, }] \
+    [join [lmap {pair arrival} $partitions {format "%s %.1f" $pair $arrival}] {, }]]
+  if {![dict size $pads]} break
+  dict for {point count} $pads {
+    set inst [$block findInst $point]
+    for {set i 0} {$i < $count} {incr i} {
+      set pad [insert_pad $inst [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}] $pad_master \
+        clock_pad_[incr pad_count]]
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+
+  # Measure a pad's delay on the last one placed
+  set pad_delay [expr {[clock_arrival $pad/Y slow] - [clock_arrival $pad/A slow]}]
+}
+if {[dict size $pads]} {
+  error "clock branches still apart after $round rounds of padding"
+}
+puts [format "Padded the clock branches with %d buffers of %.1f ps" $pad_count $pad_delay]
+
+# Time the tree with the port budgets at the mean register arrival
+# SDC_FILE is unset in this stage, so the flow's own variable names the constraints.
+set ::clock_tree_built 1
+source $::env(TOP_SDC)
+
+# Free scan_en, so that repair sees and buffers the shift paths, but leave its own paths untimed
+# It changes only between shift and capture, cycles apart, and sign-off holds it constant in each mode.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+estimate_parasitics -placement
+source [file join [file dirname [info script]] clock_report.tcl]
+report_clock_figures
+
+# Repair setup and hold with the tree in place
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_corner_slack cts
+report_clock_figures
+report_hold_buffers

@@ -1,0 +1,178 @@
+# Top scan chain stitching
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Give the clock port that a clock pin's net comes from, through buffers and clock gates
+proc clock_source {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Collect the scan flops of each clock with their centres
+set domains {clk {} reg_clk {}}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set source [clock_source [[$inst findITerm CLK] getNet]]
+  if {![dict exists $domains $source]} {
+    error "[$inst getName] is clocked from '$source', not clk or reg_clk"
+  }
+  set box [$inst getBBox]
+  dict lappend domains $source [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+puts "Scan flops: [llength [dict get $domains clk]] on clk, [llength [dict get $domains reg_clk]] on reg_clk"
+
+# Order flops in strips from south to north, east along one strip and west along the next
+proc snake {flops strip_height} {
+  set flops [lsort -integer -index 2 $flops]
+  set bottom [lindex $flops 0 2]
+  set strips {}
+  foreach flop $flops {
+    dict lappend strips [expr {int(([lindex $flop 2] - $bottom) / $strip_height)}] $flop
+  }
+  set order {}
+  set direction -increasing
+  foreach row [lsort -integer [dict keys $strips]] {
+    lappend order {*}[lsort -integer -index 1 $direction [dict get $strips $row]]
+    set direction [expr {$direction eq "-increasing" ? "-decreasing" : "-increasing"}]
+  }
+  return $order
+}
+set strip_height [expr {5.4 * $dbu}]
+
+# Split the clk flops into west and east halves of equal count, and each half into four bands from the south
+# Chain i ends at partition i, which sits in pair i/2 on the west side for even i. The southern band of each half
+# goes to pair 0, so every chain climbs toward its partition's scan pins.
+set clk_flops [lsort -integer -index 1 [dict get $domains clk]]
+set half [expr {[llength $clk_flops] / 2}]
+set sides [list [lrange $clk_flops 0 [expr {$half - 1}]] [lrange $clk_flops $half end]]
+set chains {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  set side [lsort -integer -index 2 [lindex $sides [expr {$chain % 2}]]]
+  set pair [expr {$chain / 2}]
+  set count [llength $side]
+  set group [lrange $side [expr {$pair * $count / 4}] [expr {($pair + 1) * $count / 4 - 1}]]
+  dict set chains $chain [snake $group $strip_height]
+}
+
+# Order the reg_clk flops, and keep a synchronizer's first stage off the chain's end
+set order [snake [dict get $domains reg_clk] $strip_height]
+set last [expr {[llength $order] - 1}]
+while {$last >= 0 && [string match *first_stage* [[lindex $order $last 0] getName]]} {
+  incr last -1
+}
+if {$last < 0} {
+  error "every reg_clk flop is a synchronizer's first stage"
+}
+set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+dict set chains 8 $order
+
+# Remove the tie cells that held the scan inputs since the flop swap
+foreach inst [$block getInsts] {
+  if {[string match scan_tie_* [$inst getName]]} {
+    odb::dbInst_destroy $inst
+  }
+}
+foreach net [$block getNets] {
+  if {[string match scan_tie_* [$net getName]]} {
+    odb::dbNet_destroy $net
+  }
+}
+
+# Join each flop's scan input to the inverted output of the flop before it, and give the last output's net back
+proc stitch {link order report chain} {
+  set block [ord::get_db_block]
+  foreach flop $order {
+    set inst [lindex $flop 0]
+    [$inst findITerm SI] disconnect
+    [$inst findITerm SI] connect $link
+    set link [[$inst findITerm QN] getNet]
+    if {$link eq "NULL"} {
+      set link [odb::dbNet_create $block scan_link_[$inst getName]]
+      [$inst findITerm QN] connect $link
+    }
+    puts $report "$chain [$inst getName]"
+  }
+  return $link
+}
+set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+
+# Put each clk chain's flops ahead of its partition's first chain
+# The partition's four chains are already joined in order by the top's wiring, and its last one drives scan_out[i].
+for {set chain 0} {$chain < 8} {incr chain} {
+  set partition [$block findInst u_part$chain]
+  set first_input [$partition findITerm "scan_in\[0\]"]
+  set link [$first_input getNet]
+  if {$link eq "NULL"} {
+    error "u_part$chain/scan_in\[0\] is not connected"
+  }
+  set order [dict get $chains $chain]
+  set link [stitch $link $order $report $chain]
+  $first_input disconnect
+  $first_input connect $link
+  puts "Scan chain $chain: [llength $order] top flops from [[lindex $order 0 0] getName] into u_part$chain"
+}
+
+# Stitch the reg_clk chain between buffers at its ports
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+set in_port [$block findBTerm "scan_in\[8\]"]
+set out_port [$block findBTerm "scan_out\[8\]"]
+set in_box [[lindex [$in_port getBPins] 0] getBBox]
+set out_box [[lindex [$out_port getBPins] 0] getBBox]
+set input_buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_8]
+set link [odb::dbNet_create $block scan_in_buffered_8]
+[$input_buffer findITerm A] connect [$in_port getNet]
+[$input_buffer findITerm Y] connect $link
+$input_buffer setLocation [$in_box xMin] [expr {[$in_box yMax] + 2 * $dbu}]
+$input_buffer setPlacementStatus PLACED
+set order [dict get $chains 8]
+set link [stitch $link $order $report 8]
+close $report
+
+# Replace the tie on scan_out[8] by a buffer from the last flop
+set out_net [$out_port getNet]
+foreach iterm [$out_net getITerms] {
+  set driver [$iterm getInst]
+  if {![string match TIE* [[$driver getMaster] getName]]} {
+    error "scan_out\[8\] is driven by [$driver getName], not a tie cell"
+  }
+  odb::dbInst_destroy $driver
+}
+set output_buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_8]
+[$output_buffer findITerm A] connect $link
+[$output_buffer findITerm Y] connect $out_net
+$output_buffer setLocation [$out_box xMin] [expr {[$out_box yMax] + 2 * $dbu}]
+$output_buffer setPlacementStatus PLACED
+puts "Scan chain 8: [llength $order] reg_clk flops from [[lindex $order 0 0] getName] to [[lindex $order end 0] getName]"
+
+# Check that no scan input is left on a tie
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm SI] getNet]
+  if {$net eq "NULL"} {
+    error "[$inst getName] has no scan input"
+  }
+}
+
+# Connect and legalize the port buffers
+global_connect
+detailed_placement
+check_placement

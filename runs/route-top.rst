@@ -1,0 +1,128 @@
+=====================
+Top route and GDS
+=====================
+
+The top was routed on M2 to M7 with the partitions as macros, on the partition views estimated from the placed
+partition snapshot, and taken through fill, the final report and GDS. ``make top-route`` and ``make top-final``
+run these stages. Every figure here is an estimate resting on those views.
+
+Pins outside the die
+====================
+
+The first global route stopped at once::
+
+  [WARNING GRT-0036] Pin fft_data[16] is outside die area.
+  [ERROR GRT-0209] Pin fft_data[16] is completely outside the die area and cannot bet routed.
+
+The pin order spread the FFT and angle-engine buses over 135 um on each side of the middle, but the die is only
+258.2 um wide, so about 25 pins at each end sat beyond its edge (``fft_data[0]`` at x = -5.9 um). Placement had
+timed them there without complaint. The spans are now 12 to 126 um from the middle on each side, which leaves a pin
+pitch of 0.22 um for ``fft_`` and 0.20 um for ``ang_``. The top was placed and its tree built again. The worst
+placed path is now ``ang_data[5]`` at +170.0 ps (+259.1 ps before the change and the scan chains).
+
+Global route
+============
+
+Global route had no overflow and used 14.6% of the routing resources::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  M3             1545013        498720           32.28%             0 /  0 /  0
+  M5             1140540        191283           16.77%             0 /  0 /  0
+  M7              652473         34709            5.32%             0 /  0 /  0
+  Total          6510957        951734           14.62%             0 /  0 /  0
+
+Its repair left 21 spine inverters over the slew limit, each an ``INVx1`` driving a partition pin up to 100 um
+away, and ``repair_design`` reported them repaired without changing them::
+
+  u_input_fanout/g_pair[2].u_feed/_450_/Y  320.00  356.39  -36.39 (VIOLATED)
+
+``flow/bpmd_top/grt_repair.tcl`` (POST_GLOBAL_ROUTE_TCL) now upsizes every driver of a partition input whose slew
+is over 90% of the limit (47 cells) and routes the changed nets again. Timing at global route, with global-route
+parasitics and ``scan_en`` held at 0, was then nearly met, so detailed routing was started::
+
+  grt slow: setup WNS 128.7 ps, TNS 0.0 ps, hold WNS 5.7 ps, TNS 0.0 ps
+  grt fast: setup WNS 286.7 ps, TNS 0.0 ps, hold WNS -1.3 ps, TNS -1.3 ps
+
+Detailed route and final report
+===============================
+
+Detailed routing took 41 minutes on 4 threads and ended clean in its third iteration::
+
+  [INFO DRT-0199]   Number of violations = 4462.
+  [INFO DRT-0199]   Number of violations = 0.
+
+The final report extracts parasitics with the kit's rules, with M8 and M9 given the extraction rules' resistance
+(``flow/bpmd_top/layer_rc.tcl``). Timing came out much worse than at global route::
+
+  final slow: setup WNS -228.1 ps, TNS -643.1 ps, hold WNS -41.1 ps, TNS -253.5 ps
+  final fast: setup WNS -45.5 ps, TNS -45.5 ps, hold WNS -19.3 ps, TNS -262.3 ps
+
+==============================  ==============  ==============
+figure                          global route    final (RCX)
+==============================  ==============  ==============
+setup WNS, SS                   +128.7 ps       -228.1 ps
+hold WNS, FF                    -1.3 ps         -19.3 ps
+hold WNS, SS                    +5.7 ps         -41.1 ps
+pair 3 registers, SS            611.0 ps        536.8 ps
+pair 0 registers, SS            617.2 ps        595.3 ps
+band port registers from mean   21.6 ps         34.3 ps
+pins over the slew limit        0               252
+router violations               -               0
+==============================  ==============  ==============
+
+The standard-cell area of the routed top is 2,802 um2 (taps, fill and macros left out), 797 um2 of it timing
+repair and hold buffers.
+
+Three things moved apart between the global route's estimate and the extraction:
+
+* The failing setup paths all end at ``scan_out[4]`` to ``scan_out[7]`` in the functional mode, from the partitions'
+  last scan flops down the spine to the south edge. ``u_part6/scan_out[3]`` to ``scan_out[6]`` now takes 424 ps
+  through three repeaters, each hop of about 120 um taking 120 to 140 ps.
+* The tree balanced at placement and still balanced at global route (taps within 10 ps at SS) came apart by 58 ps
+  at SS: the far taps got faster after extraction, and the near ones, which carry more pads, did not.
+* 252 pins on long spine data nets exceed the slew limit (up to 443 ps against 320), mostly behind ``INVx1``
+  drivers of the tap and mid-spine stages.
+
+The estimate of the platform's layer resistances thus differs from the kit's extraction in both directions on
+this design: long signal hops are slower and the clock trunk is faster. Hold repair ran only up to global route, so
+the tree's new skew left hold misses at both corners (3,165 hold buffers in the final netlist).
+
+The flow's own static IR analysis in the final report, fed over the M9 straps, read 2.38% on VDD and 2.16% on VSS.
+Sign-off's IR check, fed at the bump points now listed under ``[power]`` in ``signoff/bpmd_top.toml``, was not run.
+
+GDS
+===
+
+The first GDS had empty partitions (``[ERROR] LEF Cell 'bpmd_part' has no matching GDS/OAS cell``). The flow now
+merges the routed partition's GDS (``PART_GDS``, by default the partition's ``6_final.gds``), and the merged
+``6_final.gds`` holds all cells::
+
+  [INFO] No orphan cells in the final layout
+
+The routed top is in ``bpmd_top_6_final.png``. The partitions in the picture are their abstracts.
+
+Checks run
+==========
+
+``signoff run --only crossings`` on the routed top first listed the register port's crossings as unlisted (84
+crossings). With the toggles as synchronizers, the register-side clear as a reset crossing and the held request
+and read words as qualified by the synchronized toggles, it passed::
+
+  PASS  crossings    7 of 7 items passed, 35 s
+
+``scripts/check_top_floorplan.tcl`` on the routed top passed its checks of partition orientation, channels,
+spine, table SRAM place, pin edges and order, and bus halves, then stopped with a Tcl error at its line 368
+(``Invalid method``) on a routed wire, so its later checks did not run.
+
+Not run: the rest of sign-off (timing, clocks, electrical, DRC, LVS, IR) and the flat timing across both levels.
+The sign-off configuration now names the routed views by default (``part_views``), while this layout was made with
+the estimated ones, whose LEF has different obstructions.
+
+Open
+====
+
+* Correlate the global-route parasitics with the extraction before routing again, then pad the clock branches and
+  repair hold and slew once more after detailed routing on extracted parasitics.
+* Buffer the scan outputs of pairs 2 and 3 on upper layers, or reconsider their functional-mode budget, which the
+  top's SDC sets to the angle engine's 470 ps although the pins carry no functional data.
+* Route the top again on the routed partition views (see ``clock-tree-top.rst``).
