@@ -130,6 +130,46 @@ named in the last column.
      - not run
      - not read
      - ``clock-tree-top.rst``
+   * - ``bpmd_part``
+     - scan chains and SRAM clock branch
+     - clock tree
+     - +1.9
+     - 0
+     - +9.9
+     - not run
+     - not run
+     - not read
+     - ``partition-scan-clock-tree.rst``
+   * - ``bpmd_part``
+     - first routed run
+     - GDS, sign-off
+     - -13.2
+     - -36.7
+     - +6.6
+     - 0
+     - 0
+     - not read
+     - ``partition-route.rst``
+   * - ``bpmd_part``
+     - repair margins, spare tie nets renamed
+     - GDS, sign-off
+     - +11.8
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - not read
+     - ``partition-route.rst``
+   * - ``bpmd_part``
+     - M5 straps to the east edge
+     - GDS, SIGNOFF PASS
+     - +20.1
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 2,669
+     - ``partition-route.rst``
 
 Every top row from the stitched scan chains onward, except the last, rests on partition views estimated from the
 placed partition, so its figures are estimates. The GDS row's figures come from the kit's extraction in the final report.
