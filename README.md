@@ -21,7 +21,8 @@ as it is (the name of a make function and a report's pattern). One of the projec
 utilization is 45.5% against 53% (`signoff/pending`).
 
 The top `bpmd_top` is routed to GDS on partition views estimated from the placed partition (commit 49ed0a7), and it
-is not signed off. Its sign-off run fails on functional-mode setup of `scan_out[4..7]` (-242 ps), hold (-41 ps at
+is not signed off. Its sign-off run ends SIGNOFF FAIL with 22 checks passed (DRC, LVS, routing, placement, gate
+simulation and the bench among them), and fails on functional-mode setup of `scan_out[4..7]` (-242 ps), hold (-41 ps at
 SS), slew on 252 spine pins, clock-pin slew on 30 registers, static drop (3.0% VDD, 3.8% VSS against 2.5%), and
 on the partitions' rewired `scan_in[0]` pins in the equivalence checks. Every open item is listed in
 `signoff/pending` with its figure. Flat timing across both levels has not run, since the top is not signed off.
@@ -43,7 +44,7 @@ The RTL is not frozen yet.
 | utilization of the routed partition | 53% | 45.5% (miss) | `scripts/check_floorplan.tcl` |
 | SLVT share | at most 35% at each level | partition 26.7%, top 3.5% | sign-off and `scripts/check_top_floorplan.tcl` |
 | static IR drop | 0.5% partition, 2.5% top, 3% summed | partition 0.33%; top 3.0% VDD, 3.8% VSS (miss) | sign-off `ir` |
-| DRC and LVS | clean | partition clean; top LVS clean, DRC in the top's run | sign-off |
+| DRC and LVS | clean | clean at both levels | sign-off `drc`, `lvs` |
 | coverage (lines, branches) | 90% | partition 100%, 100%; top 99.6%, 99.4% | sign-off `coverage` |
 | mutants caught (all, control) | 85%, 70% | partition 96.7%, 75%; top 86.7%, 95% | sign-off `mutants` |
 | scan shift through every chain | every chain | 4 partition chains and 9 top chains pass | `scripts/scan_shift` |
