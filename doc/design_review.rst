@@ -74,8 +74,8 @@ First review
    * - 9
      - A square partition leaves a 22 um logic band at 85 to 115% density, so logic spills into the SRAM pin channels.
      - high
-     - Outline about 100 by 125 um with a 40 um band, soft blockages in the pin channels, spares beside the
-       accumulator.
+     - Outline 104 by 117 um with a 32 um band (first 125 um and a 40 um band, which routed at 45.5%), soft
+       blockages in the pin channels, spares beside the accumulator.
      - Partition placement with its density and congestion maps in ``runs/``, and the own utilization script.
    * - 10
      - 53% counted on the wrong area or at the wrong stage puts the rows at 67% or more once halos and routing growth

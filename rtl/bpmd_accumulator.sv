@@ -63,8 +63,13 @@ module bpmd_accumulator (
     .gated_clk (accumulate_clk)
   );
 
+  // Clear the sums in reset, so that every output is known from the first cycle after it
   always_ff @(posedge accumulate_clk) begin
-    sum <= sum_next;
+    if (reset) begin
+      sum <= '0;
+    end else begin
+      sum <= sum_next;
+    end
   end
 
   // Step the beat select after slot 3

@@ -114,3 +114,41 @@ What was not checked
 
 The scan shift simulation through the four chains is not part of this record. The chain order it needs is written to
 ``reports/asap7/bpmd_part/base/scan_chains.txt`` by the flow.
+
+Fourth run: the outline for 53%, chains that end on reset registers, cleared sums
+==================================================================================
+
+Three changes, all from the reports above and from the own checks, went into one run from synthesis:
+
+* The outline lost 30 rows (8.1 um) of the band, from 104.058 x 125.28 um to 104.058 x 117.18 um, so that the first
+  run's 2,741.5 um2 of routed cells would fill 52.9% of the placeable core (derivation in the plan's floorplan
+  section).
+* The four-state reset run on the signed-off netlist found ``scan_out[3]`` unknown after reset, since chain 3 ended
+  on ``u_ports.write_data[63]``, which has no reset, and ``vc_data`` and the saturation count unknown in valid beats
+  from the accumulator's unreset sums. ``flow/bpmd_part/scan_chains.tcl`` now ends each chain on the register cleared
+  in reset that is nearest its ``scan_out`` pin, and the accumulator clears its sums in reset (its clock gate was
+  already open in reset).
+* Repair keeps 20 ps of hold margin in place of 10, since a block's hold reads 4 to 6 ps worse when it is timed flat
+  inside the top.
+
+The flow log's chain ends::
+
+  Chain 0 ends on u_accumulator/sum\[125\]$_SDFF_PP0_, 2.5 um from its scan_out pin
+  Chain 3 ends on u_accumulator/sum\[11\]$_SDFF_PP0_, 4.2 um from its scan_out pin
+
+=================================  ================  ================
+figure                             third run         fourth run
+=================================  ================  ================
+die                                104.058 x 125.28  104.058 x 117.18
+cells after synthesis              20,901            21,174
+setup WNS, SS (flow, RCX)          +20.1 ps          +10.0 ps
+hold WNS, FF (flow, RCX)           +4.3 ps           +14.3 ps
+hold buffers (scan, other)         468 (267, 201)    1,273 (1,049, 224)
+SRAM clock lead, FF                86.7 ps           73.5 ps
+routed cell area                   2,741.5 um2       2,805.4 um2
+utilization (own check)            45.5%             54.1%
+=================================  ================  ================
+
+The extra hold margin costs 805 buffers, most of them on scan inputs between neighbouring flops; they are the main
+reason that the utilization came out 1.2 points over the expected 52.9%, inside the check's 2 points. The SRAM lead
+is still over 70 ps at FF. The whole run took 25 minutes on 8 threads.

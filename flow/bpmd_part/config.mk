@@ -47,11 +47,11 @@ export SYNTH_ARGS     = -noabc -booth
 export ADDER_MAP_FILE =
 
 # Floorplan
-# The outline holds 1.15 times the synthesized scan netlist at 52% of the core left beside the SRAMs and
-# their halos, with the band between the SRAM rows 40 um deep. The rows east of the SRAMs are kept 14 um
-# wide, since shorter rows beside a macro get no taps, which puts the figure 1 point under the 53% target.
-export DIE_AREA            = 0 0 104.058 125.28
-export CORE_AREA           = 0.54 0.54 103.518 124.74
+# The outline puts the routed cells at 53% of the core left beside the SRAMs and their halos (see the plan's
+# floorplan section): the band between the SRAM rows is 32.1 um deep. The rows east of the SRAMs are kept
+# 14 um wide, since shorter rows beside a macro get no taps.
+export DIE_AREA            = 0 0 104.058 117.18
+export CORE_AREA           = 0.54 0.54 103.518 116.64
 export FOOTPRINT_TCL       = flow/bpmd_part/pins.tcl
 export MACRO_PLACEMENT_TCL = flow/bpmd_part/floorplan.tcl
 export MACRO_ROWS_HALO_X   = 2
@@ -70,9 +70,10 @@ export POST_DETAIL_PLACE_TCL = flow/bpmd_part/scan_chains.tcl
 
 # Repair margins
 # Routing cost the first routed run 10 ps of setup slack after global route and pushed two nets 2% past
-# the slew limit, so repair aims that far inside both. Hold keeps 10 ps for the parasitics of routing.
+# the slew limit, so repair aims that far inside both. Hold keeps 20 ps: 10 ps for the parasitics of
+# routing, and about 6 ps more that a block's hold loses when it is timed flat inside the top.
 export SETUP_SLACK_MARGIN = 20
-export HOLD_SLACK_MARGIN  = 10
+export HOLD_SLACK_MARGIN  = 20
 export SLEW_MARGIN        = 15
 export CAP_MARGIN         = 15
 

@@ -20,6 +20,43 @@ if {$total < $chains} {
   error "only $total scan flops found"
 }
 
+# Set aside, for the end of each chain, the register that takes a value in reset nearest its scan_out pin
+# A chain that ends on one shows a known scan_out from the first cycle after reset, where a data register would
+# leave it unknown. The patterns name the registers that the RTL clears in reset.
+proc is_reset_register {name} {
+  foreach pattern {u_accumulator/sum* u_accumulator/beat_select* u_accumulator/vc_valid* u_accumulator/clipped*
+      u_ports.write_valid* u_ports.read_valid* u_ports.link_in*} {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+set chain_ends {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set out_box [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]
+  set best -1
+  set index 0
+  foreach flop $flops {
+    if {[is_reset_register [[lindex $flop 0] getName]]} {
+      set distance [expr {abs([lindex $flop 1] - [$out_box xMin]) + abs([lindex $flop 2] - [$out_box yMin])}]
+      if {$best < 0 || $distance < $best} {
+        set best $distance
+        set nearest $index
+      }
+    }
+    incr index
+  }
+  if {$best < 0} {
+    error "no register cleared in reset is left for the end of chain $chain"
+  }
+  lappend chain_ends [lindex $flops $nearest]
+  set flops [lreplace $flops $nearest $nearest]
+  puts [format "Chain %d ends on %s, %.1f um from its scan_out pin" $chain [[lindex $chain_ends end 0] getName] \
+    [expr {$best / double($dbu)}]]
+}
+set total [llength $flops]
+
 # Cut the flops into horizontal groups of equal count, chain 0 at the south end beside the scan pins
 set flops [lsort -integer -index 2 $flops]
 set groups {}
@@ -53,7 +90,7 @@ foreach group $groups {
       lappend order {*}[lsort -integer -increasing -index 1 $members]
     }
   }
-  lappend orders $order
+  lappend orders [concat $order [list [lindex $chain_ends [llength $orders]]]]
 }
 
 # Remove the tie cells that held the scan inputs since the flop swap
