@@ -310,27 +310,32 @@ Utilization is the standard-cell area (taps and ties included, fill and decap le
 which is the core less the SRAMs and their 2 um halos. It is measured on the routed partition by
 ``scripts/check_floorplan.tcl``. Sign-off's ``utilisation_pct`` counts the SRAMs too and is a different figure.
 
-The outline is sized from the synthesized netlist at ``TWIDDLE_BITS`` = 12:
+The outline is sized from the first routed partition, which had the same width and a 40 um band:
 
 ========================================================  =============
 quantity                                                  value
 ========================================================  =============
-standard cells after synthesis                            2,531 um2
-scan flops in place of plain flops (1,297 flops)          +95 um2
-expected routed cell area, 1.15 times the scan netlist    3,020 um2
-eight SRAMs of 16.72 x 42 um                              5,618 um2
-placeable core at the chosen outline                      6,019 um2
-expected routed utilization                               about 52%
+standard cells after synthesis (first routed run)         2,531 um2
+routed standard cells (first routed run)                  2,741.5 um2
+placeable core of that outline, 104.058 x 125.28 um       6,018.9 um2
+its routed utilization                                    45.5%
+placeable core for 53% at the same cell area              5,172.6 um2
+core rows to remove, 102.978 um wide at 0.27 um a row     30 rows, 8.1 um
+placeable core at the chosen outline                      5,184.8 um2
+expected routed utilization                               52.9%
 ========================================================  =============
 
-The die is 104.058 um wide and 125.28 um tall, with the core 0.54 um inside. The width follows from the two SRAM rows:
-four macros of 16.72 um and two 10 um pin channels take 86.9 um, and the rows east of the SRAMs keep 14 um, since a
-shorter row beside a macro gets no tap cell. That row width puts the expected figure one point under 53%.
+The die is 104.058 um wide and 117.18 um tall (12,193.5 um2), with the core 0.54 um inside. The width follows from the
+two SRAM rows: four macros of 16.72 um and two 10 um pin channels take 86.9 um, and the rows east of the SRAMs keep
+14 um, since a shorter row beside a macro gets no tap cell. The height is two SRAM rows of 42 um, their halos and a
+32.1 um band. The first run at this outline measured 54.1% (2,805.4 um2 of routed cells, 21,182 cells after
+synthesis; ``runs/partition-route.rst``), within the 2 points that the floorplan check allows. This outline is the
+one frozen with the RTL.
 
 The SRAMs stand in two rows of four. Buffer 0 is the north row and buffer 1 the south row, slot 0 at the west end. In
 each row slot 0 (mirrored, pins east) faces slot 1 (pins west) across a 10 um pin channel, slots 1 and 2 stand back to
 back, and slot 2 (mirrored) faces slot 3 across the second channel. The pin channels carry the SRAM wiring and hold
-buffers, under soft placement blockages. The band between the rows is 40 um deep and holds the bank mux and the
+buffers, under soft placement blockages. The band between the rows is 32.1 um deep and holds the bank mux and the
 rotator, with the accumulator at its east end beside the port strip. The spare cells for the code-row select sit beside
 the accumulator, in a region placed at 65% density.
 
@@ -360,7 +365,7 @@ and their pair. The farthest pair's partitions sit about 450 um up the spine, so
 200 um long. At placement the slowest hops, those of pair 3, kept 291 to 526 ps of slack at SS with an ideal clock.
 
 The die follows from the partition outline: two partitions of 104.06 um, two 1 um halos, 2 um edges and the 44 um
-spine give 258 um, and four partitions of 125.28 um, three 6 um channels, the 50 um band and 2 um of edge give 572 um.
+spine give 258 um, and four partitions of 117.18 um, three 6 um channels, the 50 um band and 2 um of edge give 539 um.
 
 Clock structure
 ===============
@@ -371,9 +376,19 @@ shrink by about 40% from slow to fast). The lead gives the read path setup margi
 hold requirement, which their typical-only view keeps at every corner, without a hold buffer on every SRAM input.
 The SRAM input paths keep about 700 ps at the slow corner after the lead.
 
-In the top, ``clk`` enters at the middle of the south edge. A trunk runs up the spine with one tap for each pair,
-padded so that every tap has the same delay. Each tap drives both partitions' ``clk`` pins and that pair's spine
-registers, balanced to the partitions' port registers. The band's registers hang on the trunk's root.
+In the top, ``clk`` enters at the middle of the south edge. A trunk of repeaters at most 45 um apart runs up the
+middle of the spine, with one tap for each pair beside the repeater nearest the pair. Each tap drives the spine
+registers along its pair's stretch of the spine: those nearer its pair's centre line than any other's, above the band.
+Grouping by place keeps each tap's tree short, since a pair's mid-spine stages stand anywhere between the band and the
+pair. Each pair's two partition ``clk`` pins hang on a branch from the repeater nearest them, with a leaf buffer beside
+each pin. The band's registers hang on a buffer at the trunk's root, and the table SRAM's clock pin on the leaf net of
+the nearest ungated band register. Taps, branches and partition branches are then padded with buffers until every
+register arrives together at SS, the partitions' registers counted with the internal latency that their view gives.
+
+Every path between two of these groups diverges near the root, so the 5% derate on either side of the insertion delay
+asks hold margin from the shortest hops and from the FFT inputs, whose minimum input delay is 0. Hold repair therefore
+uses the kit's hold cells (HB1xp67 to HB4xp67), which the platform otherwise bars with every xp cell, and it repairs
+once more on extracted wires after detailed routing.
 
 The top's port delays count from the mean clock arrival at its port registers, as the SoC's clock is balanced to
 them. The insertion delay from the ``clk`` pin to the band's port registers is given to integration with each release
