@@ -19,6 +19,7 @@ module bpmd_top_tb;
   localparam int REG_RESET_CYCLES = 4;
   localparam int REG_TIMEOUT = 400;
   localparam int SAT_COUNT_MAX = 65535;
+  localparam int LONG_BINS = 142;
 
   // Register map
   localparam logic [15:0] CONTROL = 16'h0000;
@@ -596,6 +597,27 @@ module bpmd_top_tb;
     end
   endtask
 
+  // Read back every table entry and compare it with what was written
+  task automatic expect_table(input string what);
+    for (int i = 0; i < BINS; i++)
+      if (table_known[i])
+        reg_expect(TABLE_BASE + 16'(i), table_model[i], $sformatf("%s, entry %0d", what, i));
+  endtask
+
+  // Set every sticky error bit with refused accesses while busy
+  task automatic refuse_each_access(input int part);
+    logic [31:0] rdata;
+    reg_write(CONTROL, 32'h1);
+    reg_read(TABLE_BASE + 16'd3, rdata);
+    if (rdata !== 0)
+      fail($sformatf("refused table read gave %h", rdata));
+    reg_write(TABLE_BASE + 16'd3, ~table_model[3]);
+    reg_write(link_address(part, LINK_CONTROL), 32'h7);
+    link_expect(part, LINK_CONTROL, {29'd0, part_mask[part], part_round[part]},
+                "partition CONTROL after a refused write");
+    reg_expect(ERROR, ENABLE_REFUSED | TABLE_REFUSED | LINK_REFUSED, "ERROR after refused accesses");
+  endtask
+
   // Load table entries through the register port
   task automatic load_table(input bit every_entry);
     int count;
@@ -841,6 +863,22 @@ module bpmd_top_tb;
     reg_expect(STATUS, 0, "STATUS after a write");
     reg_expect(ERROR, 0, "ERROR after reserved writes");
     reg_expect(BEAT_COUNT, 2 * BEATS, "BEAT_COUNT after a write");
+
+    $display("%0d saturating range bins: SAT_COUNT stops at 65535, BEAT_COUNT carries into bit 16", LONG_BINS);
+    for (int part = 0; part < PARTITIONS; part++) begin
+      link_write(part, LINK_CONTROL, 0);
+      link_write(part, LINK_SAT_COUNT, 0);
+    end
+    enable_decoder();
+    start_stream(LONG_BINS, PATTERN_SATURATE, 0, 0);
+    wait_stream();
+    wait_output();
+    reg_expect(BEAT_COUNT, LONG_BINS * BEATS, "BEAT_COUNT after the long stream");
+    disable_decoder();
+    check_partitions("after the long stream");
+    for (int part = 0; part < PARTITIONS; part++)
+      if (sat_expected[part] != SAT_COUNT_MAX)
+        fail($sformatf("long stream clipped only %0d beats in partition %0d", sat_expected[part], part));
   endtask
 
   // Table load, readback and impulses checked against the model
@@ -963,12 +1001,15 @@ module bpmd_top_tb;
 
   // Core reset alone: defaults restored, table kept, angle engine realigned
   task automatic run_reset_core();
+    int first_bin;
+    int stop_beat;
     choose_active_bins(24);
-    load_table(1'b0);
+    load_table(1'b1);
     link_write(2, LINK_CONTROL, 5);
     link_write(5, LINK_CONTROL, 2);
     enable_decoder();
     start_stream(4, PATTERN_RANDOM, 0, 0);
+    refuse_each_access(2);
     while (bins_completed < 2)
       @(negedge clk);
     reg_write(CONTROL, 32'h1);
@@ -979,6 +1020,8 @@ module bpmd_top_tb;
     reg_expect(CONTROL, 0, "CONTROL in the first access after rst_n");
     expect_defaults("after rst_n");
     check_partitions("after rst_n");
+    $display("reading back the whole phase table before any write");
+    expect_table("table kept through rst_n");
     wait_stream();
     decode_one_bin("table kept through rst_n");
 
@@ -995,6 +1038,26 @@ module bpmd_top_tb;
     wait_stream();
     expect_defaults("after rst_n in mid-cell");
     decode_one_bin("angle engine count cleared after rst_n");
+
+    $display("rst_n with the FFT stopped in mid-bin, then an enable as the first access");
+    enable_decoder();
+    start_stream(2, PATTERN_RANDOM, 0, 0);
+    first_bin = bins_completed;
+    stop_beat = random_below(BEATS);
+    while (!(bins_completed == first_bin + 1 && stream_beat == stop_beat))
+      @(negedge clk);
+    stream_on = 1'b0;
+    core_reset(CORE_RESET_CYCLES);
+    enable_with_stream(2, PATTERN_RANDOM, 0, 0);
+    reg_expect(STATUS, BUSY | ENABLED, "STATUS after the first enable after rst_n");
+    reg_expect(ERROR, 0, "ERROR after the first enable after rst_n");
+    wait_stream();
+    wait_output();
+    reg_expect(BEAT_COUNT, 2 * BEATS, "BEAT_COUNT of the first stream after rst_n");
+    disable_decoder();
+    reg_expect(STATUS, 0, "STATUS after the first stream after rst_n");
+    check_partitions("after the first stream after rst_n");
+    expect_table("table after the first stream after rst_n");
   endtask
 
   // Register reset alone while decoding goes on
@@ -1006,6 +1069,7 @@ module bpmd_top_tb;
     link_write(4, LINK_CONTROL, 1);
     enable_decoder();
     start_stream(4, PATTERN_RANDOM, 0, 0);
+    refuse_each_access(4);
     for (int e = 0; e < 6; e++) begin
       repeat (300 + random_below(500)) @(negedge clk);
       $display("reg_rst_n alone while decoding, trial %0d", e);
@@ -1026,12 +1090,16 @@ module bpmd_top_tb;
       end
       reg_expect(STATUS, BUSY | ENABLED, "STATUS in the first access after reg_rst_n");
       reg_expect(CONTROL, 32'h1, "CONTROL after reg_rst_n");
+      reg_expect(ERROR, ENABLE_REFUSED | TABLE_REFUSED | LINK_REFUSED, "ERROR kept through reg_rst_n");
       link_expect(4, LINK_CONTROL, 1, "partition CONTROL after reg_rst_n");
     end
     wait_stream();
     wait_output();
     reg_expect(BEAT_COUNT, 4 * BEATS, "BEAT_COUNT after reg_rst_n");
     disable_decoder();
+    reg_write(ERROR, 32'h7);
+    reg_expect(ERROR, 0, "ERROR cleared after reg_rst_n");
+    expect_table("table kept through reg_rst_n");
   endtask
 
   function automatic int pick_entry(input int avoid);
