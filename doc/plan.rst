@@ -402,8 +402,15 @@ Power
 
 There is one supply pair, VDD and VSS. The partition grid has M1 and M2 rails, M5 and M6 straps and an M4-to-M5 grid
 over the SRAMs, whose supply bars are on M4. Its supply pins are the M6 straps. The top has M7 straps across the
-partitions' M6 pins, and wide M8 and M9 straps fed at the SoC's micro-bumps: 16 um pads on a 40 um pitch for each rail,
-VDD and VSS interleaved. Each bump is given to sign-off as source points on the M9 straps under its pad.
+partitions' M6 pins, 1.6 um M8 straps with VDD and VSS alternating every 2.7 um as on M7, and 1.6 um M9 straps fed at
+the SoC's micro-bumps: 16 um pads on a 40 um pitch for each rail, VDD and VSS columns interleaved every 20 um, three
+M9 straps under each column. A pad joins its straps along its whole width, so each pad is given to sign-off as ten
+source points on each strap under it, 1.6 um apart (``flow/bpmd_top/bump_sources.tcl`` writes them from the
+floorplan). The partitions' leaf clock buffers, some 160 uW each, stand under an M5 strap pair.
+
+With one source point for each strap under a pad and M8 at a 10 um pitch, the first routed top dropped 3.0% on VDD and
+3.8% on VSS. Spreading the points over the pad took off most of the M9 share, and the denser M8 most of the sideways
+run on M7 to a strap of the right rail; on the first layout, rebuilt with this grid, the estimate was 2.4% and 2.2%.
 
 The static drop limit of 3% is shared out as 0.5% in the partition and 2.5% in the top, since the two drops add. At
 about 50 mW a partition (4.5 W/mm2 over its area) and 3.5 mW for each SRAM, the partition's own grid drops about 0.2%

@@ -69,3 +69,27 @@ shifted every chain::
   scan_shift: passed, 9 chains of 1820 1820 1820 1820 1820 1820 1820 1821 91 flops
 
 The 192 flops off the chains are the partitions' spare flops, 24 in each.
+
+Chain order: partition first, then the spine down to the band
+=============================================================
+
+The first order put each chain's top flops ahead of its partition, so the stitching rewired ``u_partN/scan_in[0]``
+away from ``scan_in[N]``, where the RTL connects them. Sign-off's equivalence and RTL checks then failed on those
+eight pins, since ``[[inserted]]`` names only ports, and each chain's last flop sat in a far partition, 450 um from
+its ``scan_out`` pin, which missed the functional output budget by 242 ps.
+
+``flow/bpmd_top/scan_chains.tcl`` now keeps the RTL's entry: ``scan_in[N]`` enters partition N, whose four chains
+the top's wiring joins, and the top's flops follow ``u_partN/scan_out[3]``, ordered from the pair's end of the spine
+down toward the band. Each chain ends on the register cleared in reset nearest its ``scan_out`` pin, and a buffer
+beside that register drives the pin's net; the port buffer that placement had put on the old path is brought to the
+pin. The reg_clk chain ends on ``u_reg_port/pending``, also cleared in reset. From the placement log::
+
+  Scan chain 0: u_part0, then 499 top flops from u_input_fanout/beat_data\[131\]$_DFF_P_ to u_output_gather/ang_valid$_SDFF_PP0_
+  Scan chain 7: u_part7, then 500 top flops from u_output_gather/g_pair\[3\].tap_data\[88\]$_DFF_P_ to u_link_master/done$_SDFF_PP0_
+  Scan chain 8: 91 reg_clk flops from u_reset.u_core_to_port.first_stage$_DFF_P_ to u_reg_port/pending$_SDFFE_PP0P_
+
+The first flow run with this order still failed setup from ``scan_in[6]`` and ``scan_in[7]`` to their partitions
+in the functional mode (-84.3 ps after the tree, -55.2 ps at global route): the pin now drives some 450 um of spine
+into the partition's own 375 ps input budget, a path that only shift mode uses. The functional SDC therefore holds
+``scan_in`` low, as the SoC's test controller does outside shift, with that reason beside the case analysis; the flow
+still times those pins for hold, as shift mode does.

@@ -1,14 +1,47 @@
 # Clock tree groups and arrivals
 
-# Give the group of a clk sink from its instance name: a pair index for the pair's spine stages, else band
-# A pair's group is its input fan-out stages and the tap and mid-spine stages of its output gather. Its
-# output register slice stays in the band.
+# Give the group of a clk sink, an instance or a pin, from where it stands: the band below the lowest partitions,
+# else the pair whose partitions' centre line is nearest. Grouping by place keeps each tap's tree short, since the
+# placer puts a pair's mid-spine stages anywhere between the band and the pair.
 proc clock_group {name} {
-  set name [string map {\\ ""} $name]
-  if {[regexp {g_pair\[(\d)\]\.(u_feed/|tap_|mid_|u_tap_gate|u_mid_gate)} $name -> pair]} {
-    return $pair
+  global clock_group_lines clock_band_top
+  set block [ord::get_db_block]
+  if {![info exists clock_group_lines]} {
+    set dbu [$block getDbUnitsPerMicron]
+    set clock_band_top 1e12
+    set clock_group_lines {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne "bpmd_part"} continue
+      regexp {(\d+)\D*$} [$inst getName] -> index
+      set box [$inst getBBox]
+      set clock_band_top [expr {min($clock_band_top, [$box yMin])}]
+      dict set clock_group_lines [expr {$index / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {[dict size $clock_group_lines] != 4} {
+      error "clock_group: found [dict size $clock_group_lines] pairs of partitions, expected 4"
+    }
   }
-  return band
+  # Take an odb instance name, or a timing pin name, whose brackets carry no escapes
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} [file dirname $name]]]
+  }
+  if {$inst eq "NULL"} {
+    error "clock_group: no instance $name"
+  }
+  set box [$inst getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {$y < $clock_band_top} {
+    return band
+  }
+  set best ""
+  dict for {pair line} $clock_group_lines {
+    if {$best eq "" || abs($y - $line) < $distance} {
+      set best $pair
+      set distance [expr {abs($y - $line)}]
+    }
+  }
+  return $best
 }
 
 # Give the clock port that a net comes from, through buffers and clock gates

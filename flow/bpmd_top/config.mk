@@ -93,6 +93,13 @@ export HOLD_SLACK_MARGIN = 5
 # Global route
 export POST_GLOBAL_ROUTE_TCL = flow/bpmd_top/grt_repair.tcl
 
+# Detailed route
+# route_repair.tcl repairs slew and hold on the extracted wires and routes the changed nets again. Repair aims 10% inside
+# the slew and capacitance limits, since the spine's long nets lost that much between estimate and extraction.
+export POST_DETAIL_ROUTE_TCL = flow/bpmd_top/route_repair.tcl
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
+
 # Final report
 export PRE_FINAL_REPORT_TCL = flow/bpmd_top/layer_rc.tcl
 export POST_FINAL_REPORT_TCL = flow/bpmd_top/final_timing.tcl

@@ -5,8 +5,34 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Give the x of the first VDD strap on M5 past a partition's halo, from a pin at x toward the spine (side 1 is east)
+# Each leaf buffer draws some 160 uW through the stacked vias under it, which from 1.6 um beside the strap read
+# 17 mV of drop. Centred under the strap pair, it draws from both rails' straps at once.
+proc strap_toward {x side} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set halo [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
+  set best ""
+  foreach swire [[$block findNet VDD] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
+      set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+      set distance [expr {($centre - $x) * $side}]
+      if {$distance < $halo} continue
+      if {$best eq "" || $distance < $best_distance} {
+        set best $centre
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no M5 VDD strap past the halo from x [expr {$x / double($dbu)}] um"
+  }
+  return $best
+}
+
 # Hang each pair's partitions on a branch from the trunk repeater nearest their clock pins, with a leaf buffer
-# beside each pin
+# beside each pin, under the nearest supply strap
 set branch_master [$db findMaster BUFx12f_ASAP7_75t_L]
 set leaf_master [$db findMaster BUFx16f_ASAP7_75t_L]
 set partition_pins {0 {} 1 {} 2 {} 3 {}}
@@ -45,9 +71,31 @@ dict for {pair iterms} $partition_pins {
     [$leaf findITerm A] connect $branch_net
     [$leaf findITerm Y] connect $leaf_net
     $iterm connect $leaf_net
-    $leaf setLocation $x $y
+    set spine_side [expr {[[$iterm getInst] getOrient] eq "R0" ? 1 : -1}]
+    $leaf setLocation [expr {[strap_toward $x $spine_side] - [[$leaf getMaster] getWidth] / 2}] $y
     $leaf setPlacementStatus PLACED
   }
+}
+
+# Give the group of the root that a clock pin hangs from: band or a pair's index, or nothing off the clk trunk
+# The tree builder clones a root buffer whose sinks lie far apart, so a clone counts as a root too.
+set ::root_pattern {^(clone_\d+_)?clock_(band|tap_\d)$}
+proc root_group {iterm} {
+  global root_pattern
+  set net [$iterm getNet]
+  while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+    set driver [[$net getFirstOutput] getInst]
+    if {[regexp $root_pattern [$driver getName] -> clone group]} {
+      return [string map {tap_ ""} $group]
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm CLK]
+    }
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return ""
 }
 
 # Put the table SRAM's clock pin on the leaf net of the nearest ungated band register
@@ -62,7 +110,7 @@ foreach inst [$block getInsts] {
   set best 1e12
   foreach flop [$block getInsts] {
     if {![string match SDFH* [[$flop getMaster] getName]]} continue
-    if {[clock_group [$flop getName]] ne "band"} continue
+    if {[root_group [$flop findITerm CLK]] ne "band"} continue
     set leaf [[$flop findITerm CLK] getNet]
     if {![string match BUF* [[[[$leaf getFirstOutput] getInst] getMaster] getName]]} continue
     if {[clock_source $leaf] ne "clk"} continue
@@ -82,8 +130,6 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Find where each clk register's branch can be padded: its clock gate, or else the top buffer below its root
-# The tree builder clones a root buffer whose sinks lie far apart, so a clone counts as a root too.
-set ::root_pattern {^(clone_\d+_)?clock_(band|tap_\d)$}
 proc balance_point {iterm} {
   global root_pattern
   set net [$iterm getNet]
@@ -110,8 +156,12 @@ foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
   if {[clock_source [[$inst findITerm CLK] getNet]] ne "clk"} continue
   set point [[balance_point [$inst findITerm CLK]] getName]
+  set group [root_group [$inst findITerm CLK]]
+  if {$group eq ""} {
+    error "[$inst getName] is on clk but hangs from no root of the trunk"
+  }
   dict lappend branch_pins $point [string map {\\ ""} [$inst getName]]/CLK
-  dict set branch_group $point [clock_group [$inst getName]]
+  dict set branch_group $point $group
 }
 
 # Pad the taps, the branches below them and the partition branches until all arrive together at the slow corner
@@ -192,12 +242,24 @@ source $::env(TOP_SDC)
 # It changes only between shift and capture, cycles apart, and sign-off holds it constant in each mode.
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
+
+# Time scan_in for hold, as shift mode does, since the functional SDC holds it low
+unset_case_analysis [get_ports {scan_in[*]}]
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay {*}[at_mean_arrival reg_clk] -min 0 [get_ports {scan_in[8]}]
 estimate_parasitics -placement
 source [file join [file dirname [info script]] clock_report.tcl]
 report_clock_figures
 
-# Repair setup and hold with the tree in place
-repair_timing_helper
+# Repair setup, then hold, with the tree in place
+# Every path between two groups of the tree diverges near the root, so the 5% derate on either side of some 600 ps of
+# insertion asks about 60 ps of hold from the shortest hops and from the FFT inputs, whose minimum delay is 0. The
+# kit's hold cells (HB1xp67 to HB4xp67) give that in one or two cells where a buffer takes five. The platform bars
+# every xp cell, so they are freed for this repair alone, and the buffer count may reach half the instance count.
+repair_timing_helper -setup
+unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+repair_timing_helper -hold -max_buffer_percent 50
+set_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

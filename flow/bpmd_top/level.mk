@@ -1,7 +1,7 @@
 # bpmd_top flow targets
 
 TOP_FLOW_DIR := flow/bpmd_top
-TOP_WORK := build/flow/bpmd_top
+TOP_WORK ?= build/flow/bpmd_top
 TOP_RESULTS := $(TOP_WORK)/results/asap7/bpmd_top/base
 ABSTRACT_DIR := build/abstract
 PART_VIEWS ?= $(ABSTRACT_DIR)
@@ -38,7 +38,7 @@ TOP_PLACE_INPUTS = $(TOP_WORK)/floorplan.key $(TOP_FLOW_DIR)/place.tcl $(TOP_FLO
 TOP_CTS_INPUTS = $(TOP_WORK)/place.key $(addprefix $(TOP_FLOW_DIR)/, \
 	cts_prepare.tcl cts_finish.tcl clock_tree.tcl clock_report.tcl)
 TOP_GRT_INPUTS = $(TOP_WORK)/cts.key $(TOP_FLOW_DIR)/grt_repair.tcl
-TOP_ROUTE_INPUTS = $(TOP_WORK)/grt.key
+TOP_ROUTE_INPUTS = $(TOP_WORK)/grt.key $(TOP_FLOW_DIR)/route_repair.tcl
 TOP_FINAL_INPUTS = $(TOP_WORK)/route.key $(TOP_FLOW_DIR)/layer_rc.tcl $(TOP_FLOW_DIR)/final_timing.tcl $(PART_GDS)
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-image top-route-image part-abstract \

@@ -24,8 +24,10 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offse
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # Collect the M7 straps on M8
-# VDD and VSS alternate every 5 um, so that the M7 straps carry current only a few um.
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
+# VDD and VSS alternate every 2.7 um, as on M7, so that the partitions' current runs at most 2.7 um on M7 and
+# M8 is wide enough in total to carry it sideways to the bump columns of its rail. The 1.1 um gap clears the 1 um
+# spacing of wide M8.
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0
 add_pdn_connect -grid top -layers {M7 M8} -cut_pitch {0.078 0.078}
 
 # Put three M9 straps under each micro-bump column

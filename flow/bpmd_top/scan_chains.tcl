@@ -58,10 +58,49 @@ proc snake {flops strip_height} {
 }
 set strip_height [expr {5.4 * $dbu}]
 
-# Split the clk flops into west and east halves of equal count, and each half into four bands from the south
-# Chain i ends at partition i, which sits in pair i/2 on the west side for even i. The southern band of each half
-# goes to pair 0, so every chain climbs toward its partition's scan pins.
-set clk_flops [lsort -integer -index 1 [dict get $domains clk]]
+# Set aside, for the end of each clk chain, the register cleared in reset nearest its scan_out pin
+# The chain's functional path to its pin is then short, and scan_out is known from the first cycle after reset. The
+# patterns name the registers that the RTL clears in reset.
+proc is_reset_register {name} {
+  foreach pattern {u_output_gather/ang_valid* u_input_fanout/beat_valid* u_link_master/bit_count* u_link_master/done*
+      u_link_master/answer_bit* u_output_gather/g_pair*tap_valid* u_output_gather/g_pair*tap_link*
+      u_reg_port/request_toggle* u_reg_port/pending*} {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+set clk_flops [dict get $domains clk]
+set chain_ends {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  set out_box [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]
+  set best -1
+  set index 0
+  foreach flop $clk_flops {
+    if {[is_reset_register [[lindex $flop 0] getName]]} {
+      set distance [expr {abs([lindex $flop 1] - [$out_box xMin]) + abs([lindex $flop 2] - [$out_box yMin])}]
+      if {$best < 0 || $distance < $best} {
+        set best $distance
+        set nearest $index
+      }
+    }
+    incr index
+  }
+  if {$best < 0} {
+    error "no clk register cleared in reset is left for the end of chain $chain"
+  }
+  dict set chain_ends $chain [lindex $clk_flops $nearest]
+  set clk_flops [lreplace $clk_flops $nearest $nearest]
+  puts [format "Chain %d ends on %s, %.1f um from its scan_out pin" $chain [[lindex [dict get $chain_ends $chain] 0] getName] \
+    [expr {$best / double($dbu)}]]
+}
+
+# Split the other clk flops into west and east halves of equal count, and each half into four bands from the south
+# Chain i leaves partition i, which sits in pair i/2 on the west side for even i. The southern band of each half
+# goes to pair 0, and each group is ordered from north to south, so every chain runs from its partition's scan_out
+# pin down the spine toward its own scan_out pin on the south edge.
+set clk_flops [lsort -integer -index 1 $clk_flops]
 set half [expr {[llength $clk_flops] / 2}]
 set sides [list [lrange $clk_flops 0 [expr {$half - 1}]] [lrange $clk_flops $half end]]
 set chains {}
@@ -70,17 +109,29 @@ for {set chain 0} {$chain < 8} {incr chain} {
   set pair [expr {$chain / 2}]
   set count [llength $side]
   set group [lrange $side [expr {$pair * $count / 4}] [expr {($pair + 1) * $count / 4 - 1}]]
-  dict set chains $chain [snake $group $strip_height]
+  set order [lreverse [snake $group $strip_height]]
+  dict set chains $chain [concat $order [list [dict get $chain_ends $chain]]]
 }
 
-# Order the reg_clk flops, and keep a synchronizer's first stage off the chain's end
+# Order the reg_clk flops, and end the chain on the register cleared in reset nearest scan_out[8]
+# A synchronizer's first stage never ends it: its value is not settled when the tester samples scan_out.
+set out_box [[lindex [[$block findBTerm "scan_out\[8\]"] getBPins] 0] getBBox]
 set order [snake [dict get $domains reg_clk] $strip_height]
-set last [expr {[llength $order] - 1}]
-while {$last >= 0 && [string match *first_stage* [[lindex $order $last 0] getName]]} {
-  incr last -1
+set best -1
+set index 0
+foreach flop $order {
+  set name [[lindex $flop 0] getName]
+  if {[is_reset_register $name]} {
+    set distance [expr {abs([lindex $flop 1] - [$out_box xMin]) + abs([lindex $flop 2] - [$out_box yMin])}]
+    if {$best < 0 || $distance < $best} {
+      set best $distance
+      set last $index
+    }
+  }
+  incr index
 }
-if {$last < 0} {
-  error "every reg_clk flop is a synchronizer's first stage"
+if {$best < 0} {
+  error "no reg_clk register cleared in reset for the end of chain 8"
 }
 set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
 dict set chains 8 $order
@@ -115,24 +166,42 @@ proc stitch {link order report chain} {
 }
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 
-# Put each clk chain's flops ahead of its partition's first chain
-# The partition's four chains are already joined in order by the top's wiring, and its last one drives scan_out[i].
+# Put each clk chain's flops behind its partition's last chain
+# scan_in[i] enters partition i as the RTL wires it, and the partition's four chains are joined in order by the
+# top's wiring. The top's flops take the partition's scan_out[3], and a buffer beside the last one drives the net
+# that led from that pin to scan_out[i].
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 for {set chain 0} {$chain < 8} {incr chain} {
   set partition [$block findInst u_part$chain]
-  set first_input [$partition findITerm "scan_in\[0\]"]
-  set link [$first_input getNet]
-  if {$link eq "NULL"} {
-    error "u_part$chain/scan_in\[0\] is not connected"
+  set last_output [$partition findITerm "scan_out\[3\]"]
+  set out_net [$last_output getNet]
+  if {$out_net eq "NULL"} {
+    error "u_part$chain/scan_out\[3\] is not connected"
   }
+  set link [odb::dbNet_create $block scan_part_out_$chain]
+  $last_output disconnect
+  $last_output connect $link
   set order [dict get $chains $chain]
   set link [stitch $link $order $report $chain]
-  $first_input disconnect
-  $first_input connect $link
-  puts "Scan chain $chain: [llength $order] top flops from [[lindex $order 0 0] getName] into u_part$chain"
+  set last_flop [lindex $order end 0]
+  set output_buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$chain]
+  [$output_buffer findITerm A] connect $link
+  [$output_buffer findITerm Y] connect $out_net
+  $output_buffer setLocation {*}[$last_flop getLocation]
+  $output_buffer setPlacementStatus PLACED
+
+  # Bring the port buffer that placement put on the way from the partition's pin beside scan_out[i]
+  set out_box [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]
+  foreach iterm [$out_net getITerms] {
+    set load [$iterm getInst]
+    if {$load eq $output_buffer || ![$iterm isInputSignal]} continue
+    $load setLocation [$out_box xMin] [expr {[$out_box yMax] + 2 * $dbu}]
+  }
+  puts "Scan chain $chain: u_part$chain, then [llength $order] top flops from [[lindex $order 0 0] getName] to\
+    [$last_flop getName]"
 }
 
 # Stitch the reg_clk chain between buffers at its ports
-set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 set in_port [$block findBTerm "scan_in\[8\]"]
 set out_port [$block findBTerm "scan_out\[8\]"]
 set in_box [[lindex [$in_port getBPins] 0] getBBox]

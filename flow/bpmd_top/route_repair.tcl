@@ -1,0 +1,86 @@
+# Repair after detailed routing, on extracted parasitics
+#
+# Hold and slew repair before routing work on estimated wires. On the routed top the tree's branches came 58 ps apart
+# after extraction, which left hold misses at both corners, and long spine nets behind small drivers broke the slew
+# limit. This step extracts the routed wires, reads them at each corner, repairs slew, capacitance and hold against
+# them, and routes the changed nets again. Unchanged nets keep their wires.
+
+source [file join [file dirname [info script]] clock_tree.tcl]
+source [file join [file dirname [info script]] clock_report.tcl]
+set block [ord::get_db_block]
+
+# Time the built tree against the flow's constraints, with scan_en free as in the repairs before
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+source $::env(TOP_SDC)
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+
+# Time scan_in for hold, as shift mode does, since the functional SDC holds it low
+unset_case_analysis [get_ports {scan_in[*]}]
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay {*}[at_mean_arrival reg_clk] -min 0 [get_ports {scan_in[8]}]
+
+# Extract the routed wires and read them at each corner
+set spef $::env(RESULTS_DIR)/5_2_route_repair.spef
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+report_corner_slack route_extracted
+report_check_types -max_slew -max_capacitance -violators
+
+# Note every instance's master and place, to find what the repairs change
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repair slew and capacitance, then hold, with the hold cells freed as in the tree step
+global_route -start_incremental
+repair_design_helper
+unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+repair_timing_helper -hold -max_buffer_percent 50
+set_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+detailed_placement
+check_placement -verbose
+
+# Take the wires off every net with a new, resized or moved instance, so that the router joins them again
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set touched [$net getName] $net
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "Route repair: [dict size $touched] nets to route again"
+global_route -end_incremental
+
+# Route the changed nets in detail, with the flow's own settings
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_repair_drc.rpt -verbose 1]
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+detailed_route {*}$route_args
+
+# Time the result on its own extraction
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+report_corner_slack route_repaired
+report_check_types -max_slew -max_capacitance -violators
+report_hold_buffers
