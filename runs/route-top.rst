@@ -126,3 +126,37 @@ Open
 * Buffer the scan outputs of pairs 2 and 3 on upper layers, or reconsider their functional-mode budget, which the
   top's SDC sets to the angle engine's 470 ps although the pins carry no functional data.
 * Route the top again on the routed partition views (see ``clock-tree-top.rst``).
+
+Second pass: clock groups by place, hold cells, repair on extracted wires
+=========================================================================
+
+The first pass left three classes of miss that came from the flow rather than the design: a tap tree that ran 150 um
+from pair 2's tap down to a mid-spine stage the placer had put near the band (214 ps of clock slew at TT on
+``u_output_gather/g_pair[2].mid_link[0]``, behind a ``max_length`` buffer), 2,964 hold buffers after the tree, most of
+them on the 512 FFT input registers, and hold and slew repaired only on estimated wires.
+
+* ``flow/bpmd_top/clock_tree.tcl`` now groups a register by place: below the lowest partitions it is the band's,
+  above them it belongs to the pair whose centre line is nearest.
+* Hold repair after the tree frees the kit's hold cells HB1xp67 to HB4xp67 (the platform bars every xp cell). On the
+  estimated views it inserted 1,041 cells where the buffers alone had needed 2,964. On the routed partition's views
+  (clock insertion about 790 ps at SS, since the top's registers are padded to the partitions' internal latency)
+  it inserted 1,782.
+* ``flow/bpmd_top/route_repair.tcl`` (POST_DETAIL_ROUTE_TCL) extracts the routed wires, reads them at each corner,
+  repairs slew, capacitance and hold, and routes the changed nets again.
+
+A run on the estimated views (placed partition of c573b1c) reached the post-route repair::
+
+  route_extracted slow: setup WNS -56.9 ps, TNS -70.3 ps, hold WNS -2.1 ps, TNS -2.1 ps
+  route_extracted fast: setup WNS 54.1 ps, TNS 0.0 ps, hold WNS -8.3 ps, TNS -402.7 ps
+  [INFO RSZ-0034] Found 189 slew violations.
+  [INFO RSZ-0038] Inserted 249 buffers in 186 nets.
+  [INFO RSZ-0032] Inserted 129 hold buffers.
+  Route repair: 920 nets to route again
+  [INFO DRT-0199]   Number of violations = 7502.
+
+Legalizing the new cells had shifted their neighbours, so 920 nets lost their wires and the router started again
+from 7,502 violations, more than the first route's 4,345. The run was stopped there. The repair now locks every
+unchanged cell while it legalizes, so that only new and resized cells move; on the first pass's routed database that
+placed every cell (0 failures). The setup miss in this run was ``scan_out[5]`` to ``scan_out[7]``, since placement had
+left those pins' port buffers on the old path from the partitions; ``scan_chains.tcl`` now brings them to their pins
+(see ``scan-top.rst``).

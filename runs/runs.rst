@@ -170,6 +170,26 @@ named in the last column.
      - 0
      - 2,669
      - ``partition-route.rst``
+   * - ``bpmd_part``
+     - c573b1c: 117.18 um outline, chains end on reset registers, cleared sums, 20 ps hold margin
+     - GDS, SIGNOFF PASS
+     - +10.0
+     - 0
+     - +16.0
+     - 0
+     - 0
+     - 2,736
+     - ``partition-route.rst``
+   * - ``bpmd_top``
+     - estimated views of c573b1c; chains partition first, clock groups by place, HB hold cells
+     - post-route repair (stopped during its detailed route)
+     - -56.9 (extracted, before repair)
+     - -70.3
+     - -8.3 (extracted, before repair)
+     - 0
+     - 0 before repair
+     - not read
+     - ``route-top.rst``
 
 Every top row from the stitched scan chains onward, except the last, rests on partition views estimated from the
 placed partition, so its figures are estimates. The GDS row's figures come from the kit's extraction in the final report.

@@ -11,7 +11,8 @@ set dbu [$block getDbUnitsPerMicron]
 proc strap_toward {x side} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set halo [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
+  # The partitions' row halo is MACRO_ROWS_HALO_X of config.mk, 1 um, which this stage's environment no longer holds
+  set halo [expr {round(1.0 * $dbu)}]
   set best ""
   foreach swire [[$block findNet VDD] getSWires] {
     foreach box [$swire getWires] {
