@@ -168,8 +168,7 @@ set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 
 # Put each clk chain's flops behind its partition's last chain
 # scan_in[i] enters partition i as the RTL wires it, and the partition's four chains are joined in order by the
-# top's wiring. The top's flops take the partition's scan_out[3], and a buffer beside the last one drives the net
-# that led from that pin to scan_out[i].
+# top's wiring. The top's flops take the partition's scan_out[3], and a buffer beside the last one drives scan_out[i].
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 for {set chain 0} {$chain < 8} {incr chain} {
   set partition [$block findInst u_part$chain]
@@ -184,19 +183,40 @@ for {set chain 0} {$chain < 8} {incr chain} {
   set order [dict get $chains $chain]
   set link [stitch $link $order $report $chain]
   set last_flop [lindex $order end 0]
+  # Take out the repeaters that placement put on the old path from the partition's pin up the spine to scan_out[i]
+  set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set net $port_net
+  set repeaters {}
+  while {$net ne $out_net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] != 2} {
+      error "scan_out\[$chain\]: [$net getName] is not a repeater's net with one load"
+    }
+    set repeater [$driver getInst]
+    if {![string match BUF* [[$repeater getMaster] getName]]} {
+      error "scan_out\[$chain\]: [$repeater getName] on the old path is no buffer"
+    }
+    lappend repeaters $repeater
+    set net [[$repeater findITerm A] getNet]
+  }
+  foreach repeater $repeaters {
+    set input_net [[$repeater findITerm A] getNet]
+    odb::dbInst_destroy $repeater
+    if {$input_net ne $out_net} {
+      odb::dbNet_destroy $input_net
+    }
+  }
+  if {$out_net ne $port_net} {
+    odb::dbNet_destroy $out_net
+  }
+
+  # Drive the pin's net from a buffer beside the chain's last flop
   set output_buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$chain]
   [$output_buffer findITerm A] connect $link
-  [$output_buffer findITerm Y] connect $out_net
+  [$output_buffer findITerm Y] connect $port_net
   $output_buffer setLocation {*}[$last_flop getLocation]
   $output_buffer setPlacementStatus PLACED
-
-  # Bring the port buffer that placement put on the way from the partition's pin beside scan_out[i]
-  set out_box [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]
-  foreach iterm [$out_net getITerms] {
-    set load [$iterm getInst]
-    if {$load eq $output_buffer || ![$iterm isInputSignal]} continue
-    $load setLocation [$out_box xMin] [expr {[$out_box yMax] + 2 * $dbu}]
-  }
+  puts "Scan chain $chain: [llength $repeaters] repeaters taken off the old path to scan_out\[$chain\]"
   puts "Scan chain $chain: u_part$chain, then [llength $order] top flops from [[lindex $order 0 0] getName] to\
     [$last_flop getName]"
 }
