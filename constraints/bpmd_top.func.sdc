@@ -64,8 +64,10 @@ set_output_delay {*}$register_outside -max 1600 [get_ports {scan_out[8]}]
 set_output_delay {*}$register_outside -min 0 [get_ports {scan_out[8]}]
 
 # Asynchronous resets
-set_input_delay {*}$core_outside 0 [get_ports rst_n]
-set_input_delay {*}$register_outside 0 [get_ports reg_rst_n]
+# Their bound below ignores clock latency, so they count from each clock's ideal edge. Counted from the mean register
+# arrival, an input delay would bring the insertion delay (850 ps at SS) into the bound that the latency leaves out.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock reg_clk 0 [get_ports reg_rst_n]
 
 # Bound each reset pin to one period of its clock and drop its hold check.
 # Both pins are asynchronous and reach only the first stage of a two-flop synchronizer, which absorbs any arrival time.
