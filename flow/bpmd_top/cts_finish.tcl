@@ -99,7 +99,22 @@ proc root_group {iterm} {
   return ""
 }
 
+# Tell whether a clock net lies behind a clock gate
+proc behind_gate {net} {
+  while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+    set driver [[$net getFirstOutput] getInst]
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return 1
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return 0
+}
+
 # Put the table SRAM's clock pin on the leaf net of the nearest ungated band register
+# A leaf below a clock gate would stop the SRAM's clock whenever that gate is shut.
 # Its own branch would come out well ahead of the registers around it, and every SRAM input would then need
 # hold buffers.
 foreach inst [$block getInsts] {
@@ -114,7 +129,7 @@ foreach inst [$block getInsts] {
     if {[root_group [$flop findITerm CLK]] ne "band"} continue
     set leaf [[$flop findITerm CLK] getNet]
     if {![string match BUF* [[[[$leaf getFirstOutput] getInst] getMaster] getName]]} continue
-    if {[clock_source $leaf] ne "clk"} continue
+    if {[clock_source $leaf] ne "clk" || [behind_gate $leaf]} continue
     set box [$flop getBBox]
     set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $sram_x) + abs(([$box yMin] + [$box yMax]) / 2 - $sram_y)}]
     if {$distance < $best} {

@@ -5,6 +5,16 @@
 # limit. This step extracts the routed wires, reads them at each corner, repairs slew, capacitance and hold against
 # them, and routes the changed nets again. Unchanged nets keep their wires.
 
+# Run as a session of its own with ROUTE_EXTRACT_DB set, this script only extracts that database into
+# ROUTE_EXTRACT_SPEF. extract_parasitics drops the router's patches from the database it runs on, so the repair
+# extracts a copy that way and keeps its own database whole for the final stage.
+if {[info exists ::env(ROUTE_EXTRACT_DB)]} {
+  read_db $::env(ROUTE_EXTRACT_DB)
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(ROUTE_EXTRACT_SPEF)
+  exit
+}
+
 source [file join [file dirname [info script]] clock_tree.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
 set block [ord::get_db_block]
@@ -21,10 +31,13 @@ unset_case_analysis [get_ports {scan_in[*]}]
 set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_input_delay {*}[at_mean_arrival reg_clk] -min 0 [get_ports {scan_in[8]}]
 
-# Extract the routed wires and read them at each corner
+# Extract the routed wires from a copy in a session of its own, and read them at each corner
 set spef $::env(RESULTS_DIR)/5_2_route_repair.spef
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
+set copy $::env(RESULTS_DIR)/5_2_route_extract.odb
+write_db $copy
+exec env ROUTE_EXTRACT_DB=$copy ROUTE_EXTRACT_SPEF=$spef openroad -no_init -exit -threads 4 \
+  [file normalize [info script]] > $::env(LOG_DIR)/5_2_route_extract.log 2>@1
+file delete $copy
 read_spef -corner slow $spef
 read_spef -corner fast $spef
 report_corner_slack route_extracted
@@ -43,20 +56,7 @@ unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 repair_timing_helper -hold -max_buffer_percent 50
 set_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 
-# Legalize with every unchanged cell locked, so that only new and resized cells move and the other nets keep their
-# wires. Left free, legalization shifted neighbours, and the router had to join 920 nets again.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
 detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
 check_placement -verbose
 
 # Take the wires off every net with a new, resized or moved instance, so that the router joins them again
@@ -90,11 +90,5 @@ append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 detailed_route {*}$route_args
 
-# Time the result on its own extraction
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
-report_corner_slack route_repaired
-report_check_types -max_slew -max_capacitance -violators
+# The final stage extracts the result and reports its timing
 report_hold_buffers
