@@ -160,3 +160,51 @@ unchanged cell while it legalizes, so that only new and resized cells move; on t
 placed every cell (0 failures). The setup miss in this run was ``scan_out[5]`` to ``scan_out[7]``, since placement had
 left those pins' port buffers on the old path from the partitions; ``scan_chains.tcl`` now brings them to their pins
 (see ``scan-top.rst``).
+
+Third pass: routed partition views, from a clean checkout
+==========================================================
+
+The top was built from a clean clone of commit e49d983 with ``make PART_VIEWS=build/views top-final``, on the
+views of the routed partition of c573b1c (clock latency 315.1 ps at SS in the view), with the grid and bump points
+of the IR work and the chain order of ``scan-top.rst``. Two earlier starts of this pass stopped and were fixed before
+it: the tree step read a variable that its stage no longer has (``MACRO_ROWS_HALO_X``), and ``rst_n``'s input delay,
+set at the mean register arrival, brought 854 ps of insertion into the reset's latency-free bound (-29.1 ps into
+``u_reset.u_core_to_port.first_stage``). Routing took 76 minutes on 4 threads, half of it the second detailed route
+of the post-route repair.
+
+======================================  ============================  ==========================
+figure                                  after the tree (estimated)    final (kit's extraction)
+======================================  ============================  ==========================
+setup WNS, SS                           +16.8 ps                      +28.4 ps
+hold WNS, SS                            +5.6 ps                       -26.2 ps (TNS -57.1 ps)
+hold WNS, FF                            +4.7 ps                       -18.0 ps (TNS -51.5 ps)
+clk register arrival, SS                769.8 to 822.7 ps (mean 790.9)  722.2 to 803.3 ps (mean 769.1)
+band port registers from their mean     16.0 ps                       14.1 ps
+hold cells and buffers                  2,013                         2,120
+======================================  ============================  ==========================
+
+The post-route repair read the extraction at both corners and found::
+
+  route_extracted slow: setup WNS 40.3 ps, TNS 0.0 ps, hold WNS -21.9 ps, TNS -35.4 ps
+  route_extracted fast: setup WNS 264.4 ps, TNS 0.0 ps, hold WNS -14.0 ps, TNS -234.4 ps
+  [INFO RSZ-0034] Found 150 slew violations.
+  [INFO RSZ-0038] Inserted 153 buffers in 139 nets.
+  [INFO RSZ-0032] Inserted 53 hold buffers.
+  Route repair: 426 nets to route again
+
+and after its second detailed route (0 violations)::
+
+  route_repaired slow: setup WNS 28.4 ps, TNS 0.0 ps, hold WNS -26.2 ps, TNS -57.1 ps
+  route_repaired fast: setup WNS 265.0 ps, TNS 0.0 ps, hold WNS -18.0 ps, TNS -51.5 ps
+  wire12351/Y                           320.00  565.50 -245.50 (VIOLATED)
+
+So the repair made things worse, for two reasons that its log shows. Repair ran with ``EST-0027`` (no estimated
+parasitics, wire-load models) on every net it created, and with every unchanged cell locked the legalizer put the new
+repeaters wherever a gap was, up to the displacement limit, so the new ``wire*`` repeaters drive long nets at up to
+565 ps of slew. Locking also bought no time: the second detailed route took as long as the first (34 minutes), since
+the router works through the whole die again. The next repair round will leave cells free, estimate the new nets
+from global routing (``estimate_parasitics -global_routing`` after ``global_route -end_incremental``) and check the
+result before the detailed route; these misses stand in ``signoff/pending``.
+
+What went right: setup is met at both corners on extracted wires (+28.4 ps at SS), the FFT input registers' hold is
+met with 2,120 hold cells (HB1xp67 to HB4xp67 among them), and no ``scan_out`` path is left over its budget.

@@ -190,9 +190,19 @@ named in the last column.
      - 0 before repair
      - not read
      - ``route-top.rst``
+   * - ``bpmd_top``
+     - e49d983, routed partition views, clean clone
+     - GDS, SIGNOFF FAIL
+     - +28.4
+     - 0
+     - -18.0 (SS -27.4)
+     - 0
+     - 0 (router); patches dropped, see record
+     - 2,809
+     - ``route-top.rst``, ``signoff-top.rst``
 
-Every top row from the stitched scan chains onward, except the last, rests on partition views estimated from the
-placed partition, so its figures are estimates. The GDS row's figures come from the kit's extraction in the final report.
+Every top row from the stitched scan chains onward, except the routed-view rows, rests on partition views estimated
+from the placed partition, so its figures are estimates. The GDS row's figures come from the kit's extraction in the final report.
 
 The trial synthesis that chose ``TWIDDLE_BITS`` is in ``twiddle-bits.rst``. Hold at placement is read with an ideal
 clock and before any hold repair, so it shows only that no path is far off.

@@ -1,0 +1,76 @@
+====================================
+Top sign-off on the routed partition
+====================================
+
+``make SIGNOFF_JOBS=8 signoff`` ran in a clean clone of commit e49d983, after ``make PART_VIEWS=build/views
+top-final`` had built the top there on the routed partition's views (layout record: third pass in
+``route-top.rst``). The partition's sign-off in the same run ended::
+
+  SIGNOFF PASS bpmd_part: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+
+The top's::
+
+  SIGNOFF FAIL bpmd_top (not signed off): 16 passed; failed: gatesim, crossings, routing, power, drc, lvs;
+  open: equiv, rtl, ir, slack, clocks, electrical, record; not applicable: lock, frozen, antenna, rebuilt, faults
+
+(``crossings`` failed only because its open item was no longer needed: with the chains ending in the band, no
+partition scan pin reaches a port, and the row is removed.) ``lock`` is not applicable in a clone outside the
+project's shared folder.
+
+Passed: size, structure, design, parasitics, corners, placement, grid, constrained, exceptions, sdc, bench (15 runs),
+coverage, macros, mutants (26 of 30), levels and goals (266.67 M cells/s, 18 cycles). Setup is met in every mode
+and corner (+28.4 ps at SS in the functional mode).
+
+Two flow faults explain most of the rest
+========================================
+
+The table SRAM on a gated leaf. Gate simulation failed every run on the final netlist, the phase table first::
+
+  fail final/test=table: ... BENCH FAIL cycle 6614: table readback: register 0100 reads 73e31da0, expected 000007ff
+
+and equivalence named the cause::
+
+  fail macros: 1 of 1019 macro inputs differ from the synthesised netlist: u_phase_gen.u_table.u_macro/clk
+
+``cts_finish.tcl`` hangs the SRAM's clock pin on the leaf net of the nearest band register. It checked that the leaf
+came from ``clk`` through buffers and clock gates, but not that no gate stood above it, and the nearest register was
+behind ``u_input_fanout/g_pair[0].u_feed/u_mid_write_gate``::
+
+  Clocked u_phase_gen/u_table/u_macro from clknet_4_14__leaf_u_input_fanout\/g_pair\[0\].u_feed\/mid_write_clk, 4.1 um away
+
+So the table clocked only while that gate was open. The same pin's load put 76 registers on that leaf over the clock
+slew limit (107 ps at TT). The power workload, and with it the static drop, could not run. Commit 665a297 takes the
+nearest leaf with no clock gate above it.
+
+The router's patches. The routing check found 13,446 Min_Area markers on M2 and more on M3 to M6, and drc found
+10,112 V1.M2.EN.2 markers, with the check's own note::
+
+  note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+
+``route_repair.tcl`` extracted the routed database in its own session, once before its repair and once after its
+second detailed route, and the flow wrote that database on. Commit 665a297 extracts a copy in a session of its own
+and leaves the final extraction to the final stage.
+
+Hold and slew
+=============
+
+Hold misses on 4 to 7 scan inputs, by up to 27.4 ps at SS and 18.0 ps at FF, each a hop between two pairs' spine
+stages, for example ``u_input_fanout/g_pair[3].u_feed/mid_write_data[44]`` to ``u_input_fanout/g_pair[1].u_feed/
+tap_write_data[38]/SI``; and 63 pins over the slew limit at SS, on repeaters that the post-route repair placed with
+every unchanged cell locked. 665a297 also leaves the cells free in that legalization.
+
+Own checks on this layout
+=========================
+
+``scripts/reset_xcheck`` on the routed top netlist with the routed partition netlist::
+
+  reset_xcheck: reg_rdata unknown in 5 samples
+  reset_xcheck: scan_out unknown in 8561 samples
+  reset_xcheck: ang_data in a valid beat unknown in 2560 samples
+  RESET XCHECK FAIL bpmd_top: 21 failures
+
+``scan_out[7]`` is unknown because chain 7 ends on ``u_link_master/answer_bit``, which is cleared in reset but then
+samples ``link_in[target]`` while ``target`` has no reset; the chain-end list in ``scan_chains.tcl`` should not
+name it. The unknown table reads and output beats follow from the gated SRAM clock; whether any remain is for the
+next layout to show. ``scripts/scan_shift`` passed on all 9 top chains (1,820 flops each, 91 on ``reg_clk``) and on
+the 4 partition chains.

@@ -9,25 +9,30 @@ the register port.
 
 ![Routed partition](runs/bpmd_part_routed_small.png)
 
-The picture is the routed partition: the two SRAM rows with their pin channels, the logic band between them, and
-the port strip on the east (spine) edge. It is made by `make part-image` and reduced by the Makefile rule for
-`runs/bpmd_part_routed_small.png`.
+The picture is the routed partition (104.058 x 117.18 um): the two SRAM rows with their pin channels, the logic band
+between them, and the port strip on the east (spine) edge. It is made by `make part-image` and reduced by the
+Makefile rule for `runs/bpmd_part_routed_small.png`.
 
 ## Status
 
-The partition `bpmd_part` is signed off: `signoff run signoff/bpmd_part.toml` gives SIGNOFF PASS, 28 checks
-passed, on the flow of commit 98b899c. Its database was built before two edits in that commit that leave the layout
-as it is (the name of a make function and a report's pattern). One of the project's own checks misses: the routed
-utilization is 45.5% against 53% (`signoff/pending`).
+The partition `bpmd_part` is signed off: `signoff run signoff/bpmd_part.toml` gives SIGNOFF PASS, 27 checks
+passed, in `make signoff` from a clean clone of commit e49d983 (its layout and RTL are those of c573b1c, the same
+content). Its figures are recorded in `runs/signoff.csv`.
 
-The top `bpmd_top` is routed to GDS on partition views estimated from the placed partition (commit 49ed0a7), and it
-is not signed off. Its sign-off run ends SIGNOFF FAIL with 22 checks passed (DRC, LVS, routing, placement, gate
-simulation and the bench among them), and fails on functional-mode setup of `scan_out[4..7]` (-242 ps), hold (-41 ps at
-SS), slew on 252 spine pins, clock-pin slew on 30 registers, static drop (3.0% VDD, 3.8% VSS against 2.5%), and
-on the partitions' rewired `scan_in[0]` pins in the equivalence checks. Every open item is listed in
-`signoff/pending` with its figure. Flat timing across both levels has not run, since the top is not signed off.
+The top `bpmd_top` is routed to GDS on the routed partition's views in the same clean run, and it is not signed off:
+SIGNOFF FAIL, 16 checks passed, setup met everywhere (+28.4 ps at SS). Two faults of the flow's own hooks cause most
+of the misses (`runs/signoff-top.rst`): the table SRAM's clock pin was hung on a gated clock leaf, which fails gate
+simulation, equivalence, the power workload and so the static-drop check; and the post-route repair extracted the
+routed database in place, which dropped the router's patches and fails routing, DRC and LVS. Hold misses by up to
+27.4 ps on a few scan hops, and 63 pins exceed the slew limit. Commit 665a297 fixes the two faults in
+`flow/bpmd_top/cts_finish.tcl` and `flow/bpmd_top/route_repair.tcl`; its layout has not been signed off. Every open
+item stands in `signoff/pending` with its figure.
 
-The RTL is not frozen yet.
+The own checks on that run: scan shift passes on every chain of both levels, the four-state reset run passes on the
+partition's netlist and fails on the top's, and flat timing is recorded in `runs/signoff-top.rst` when read.
+
+The RTL is frozen from commit c573b1c, with the partition outline of 104.058 x 117.18 um (`doc/plan.rst`, RTL
+freeze). After freeze an RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
@@ -35,23 +40,37 @@ The RTL is not frozen yet.
 | --- | --- | --- | --- |
 | throughput | at least 266.6 M cells/s | 266.67 M cells/s | top bench, `+test=workload` |
 | latency, cell issue to last virtual channel | at most 23 cycles | 18 cycles, every partition | top bench, `+test=workload` |
-| partition size | about 24,000 cells | 20,909 cells synthesized (`TWIDDLE_BITS` = 12) | `runs/twiddle-bits.rst` |
-| top size | about 12,000 cells | 9,331 cells synthesized, partitions excluded | top flow |
-| clk setup at SS, routed, 5% OCV | no violation | partition +20.1 ps; top -242 ps (estimate) | `runs/partition-route.rst`, `runs/route-top.rst` |
-| clk hold at FF, routed | no violation | partition +4.3 ps; top -19.3 ps (estimate) | same |
-| SRAM clock lead at FF | at least 70 ps | 86.7 ps | `runs/partition-route.rst` |
-| partition port skew | 5% of the period | 24.9 ps against 46.9 ps | partition sign-off |
-| utilization of the routed partition | 53% | 45.5% (miss) | `scripts/check_floorplan.tcl` |
-| SLVT share | at most 35% at each level | partition 26.7%, top 3.5% | sign-off and `scripts/check_top_floorplan.tcl` |
-| static IR drop | 0.5% partition, 2.5% top, 3% summed | partition 0.33%; top 3.0% VDD, 3.8% VSS (miss) | sign-off `ir` |
-| DRC and LVS | clean | clean at both levels | sign-off `drc`, `lvs` |
-| coverage (lines, branches) | 90% | partition 100%, 100%; top 99.6%, 99.4% | sign-off `coverage` |
-| mutants caught (all, control) | 85%, 70% | partition 96.7%, 75%; top 86.7%, 95% | sign-off `mutants` |
-| scan shift through every chain | every chain | 4 partition chains and 9 top chains pass | `scripts/scan_shift` |
-| four-state reset run | no control output unknown | RTL passes; netlists miss (`scan_out`) | `scripts/reset_xcheck` |
+| partition size | about 24,000 cells | 21,174 cells synthesized (`TWIDDLE_BITS` = 12) | partition sign-off, e49d983 |
+| top size | about 12,000 cells | 9,322 cells synthesized, partitions excluded | top sign-off, e49d983 |
+| clk setup at SS, routed, 5% OCV | no violation | partition +10.0 ps; top +28.4 ps | sign-off `slack`, e49d983 |
+| clk hold, routed | no violation at SS or FF | partition +16.0 ps (FF); top -27.4 ps (SS), -18.0 ps (FF), miss | sign-off `slack`, e49d983 |
+| SRAM clock lead at FF | at least 70 ps | 73.5 ps | partition final report, `runs/partition-route.rst` |
+| partition port skew | 5% of the period (46.9 ps) | 17.8 ps | partition sign-off `clocks` |
+| clock-pin slew at TT | 60 ps | partition passes; top 107 ps on 76 pins, miss | sign-off `clocks`, e49d983 |
+| utilization of the routed partition | 53% within 2 points | 54.1% | `scripts/check_floorplan.tcl`, c573b1c |
+| SLVT share | at most 35% at each level | partition 27.2% | `scripts/check_floorplan.tcl` |
+| static IR drop | 0.5% partition, 2.5% top, 3% summed | partition 0.438%; top not measured (workload fails), estimate 2.40% VDD, 2.21% VSS | sign-off `ir` |
+| DRC and LVS | clean | partition clean; top fails (dropped router patches) | sign-off `drc`, `lvs`, e49d983 |
+| coverage (lines, branches) | 90% at each level | partition 100%, 100%; top 100%, 100% | sign-off `coverage` |
+| mutants caught (all, control) | 85%, 70% | partition 96.7%, 90%; top 86.7%, 95% | sign-off `mutants` |
+| scan shift through every chain | every chain | 4 partition chains and 9 top chains pass | `scripts/scan_shift`, e49d983 |
+| four-state reset run | no control output unknown | RTL and partition netlist pass; top netlist fails | `scripts/reset_xcheck`, e49d983 |
 
-Figures that rest on the SRAMs' typical-only Liberty carry its 10% derate, and all top figures rest on partition
-views from the placed partition, so they are estimates.
+Figures that rest on the SRAMs' typical-only Liberty carry its 10% derate and are estimates in that respect.
+
+## Known weaknesses
+
+- The top is not signed off (see Status), and the flow's fixes in 665a297 have not yet produced a layout.
+- The top's chain 7 ends on `u_link_master/answer_bit`, which samples an unreset select after reset, so
+  `scan_out[7]` is unknown after reset in the four-state run; `flow/bpmd_top/scan_chains.tcl` names it among the
+  registers cleared in reset.
+- The top's mutant score is at its bar (26 of 30 on the default draw). The four survivors change state that no port
+  shows within the specification: a one-cycle partition reset, writes during reset to a bank word rewritten before
+  it is read, a link start bit one cycle after a frame, and the write buffer's value at enable.
+- With a random or all-ones start (`+verilator+rand+reset`), the RTL assertions at `rtl/bpmd_phase_gen.sv:132` and
+  `rtl/bpmd_output_gather.sv:105` fire at time 0, before reset; sign-off's RTL bench starts from zeros.
+- The top's clock insertion is about 770 ps at SS, since every top register is padded to the partitions' internal
+  latency of 315 ps; the 5% derate on that insertion costs some 2,100 hold cells and buffers at the top.
 
 ## Layout of the repository
 
@@ -88,6 +107,6 @@ lock,design,bench,coverage,mutants` at both levels, the partition flow through p
 checks of `scripts/checks.mk`: scan shift, four-state reset run on the netlists, the top's floorplan, the sum of the
 two levels' static drop, and flat timing across both levels.
 
-Other targets: `make part-final` and `make part-views` (partition GDS and its views), `make top-final` (top GDS;
-`PART_VIEWS=build/views` takes the routed partition's views), `make twiddle-trial` (cell counts at each twiddle
-width). `build/` holds every result and can be a link to a cache folder.
+Other targets: `make part-final` and `make part-views` (partition GDS, and its LEF and Liberty views, one corner a
+session), `make top-final` (top GDS; `PART_VIEWS=build/views` takes the routed partition's views), `make
+twiddle-trial` (cell counts at each twiddle width). `build/` holds every result and can be a link to a cache folder.
