@@ -74,3 +74,29 @@ samples ``link_in[target]`` while ``target`` has no reset; the chain-end list in
 name it. The unknown table reads and output beats follow from the gated SRAM clock; whether any remain is for the
 next layout to show. ``scripts/scan_shift`` passed on all 9 top chains (1,820 flops each, 91 on ``reg_clk``) and on
 the 4 partition chains.
+
+Flat timing
+===========
+
+``scripts/flat_timing.tcl`` (``make check-flat-timing``, four sessions) linked the top's final netlist with the
+partition's, read the top's SPEF and the partition's SPEF under each of ``u_part0`` to ``u_part7``, and timed both
+modes::
+
+  flat_timing: setup worst slack 10.0 ps, total 0.0 ps, 0 violating endpoints (paths in build/checks/flat_timing/func_SS.rpt)
+  flat_timing: hold worst slack -18.0 ps, total -173.4 ps, 34 violating endpoints (paths in build/checks/flat_timing/func_FF.rpt)
+  flat_timing: setup worst slack 5706.8 ps, total 0.0 ps, 0 violating endpoints (paths in build/checks/flat_timing/shift_SS.rpt)
+  flat_timing: hold worst slack -10.2 ps, total -42.6 ps, 15 violating endpoints (paths in build/checks/flat_timing/shift_FF.rpt)
+
+Setup at SS is met flat, its worst path inside a partition (+10.0 ps, as at the partition's own sign-off). Every
+hold miss at FF is at a top register: the scan hops that the top's own sign-off also shows, and FFT input registers
+``u_input_fanout/beat_data[*]`` by up to 13.4 ps. The latter pass at the top's own sign-off: flat, the mean clock
+arrival that the port budgets count from takes in the partitions' registers too and moves later, as the script's
+comment states, so the FFT inputs' zero minimum delay counts from a later edge. No path inside a partition misses
+hold flat, so the partition's 20 ps repair margin covered the 4 to 6 ps that flat timing costs.
+
+``scripts/ir_sum`` failed, since the top's report has no drop figure::
+
+  FAIL ir_sum: build/signoff/bpmd_top/report.json has no ir_drop_pct figure (got None); its ir check did not run or did not finish
+
+``scripts/check_top_floorplan.tcl`` passed (``TOP FLOORPLAN CHECK PASSED``), with SLVT at 3.6% of the top's 18,085
+cells. ``make signoff`` ended ``signoff: failed: signoff-top check-reset check-ir check-flat-timing``.

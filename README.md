@@ -29,7 +29,8 @@ routed database in place, which dropped the router's patches and fails routing, 
 item stands in `signoff/pending` with its figure.
 
 The own checks on that run: scan shift passes on every chain of both levels, the four-state reset run passes on the
-partition's netlist and fails on the top's, and flat timing is recorded in `runs/signoff-top.rst` when read.
+partition's netlist and fails on the top's, and flat timing across both levels meets setup in both modes and misses
+hold at FF by up to 18.0 ps, only at top registers (`runs/signoff-top.rst`).
 
 The RTL is frozen from commit c573b1c, with the partition outline of 104.058 x 117.18 um (`doc/plan.rst`, RTL
 freeze). After freeze an RTL change needs a reason from a report, a review or a failing test.
@@ -48,13 +49,14 @@ freeze). After freeze an RTL change needs a reason from a report, a review or a 
 | partition port skew | 5% of the period (46.9 ps) | 17.8 ps | partition sign-off `clocks` |
 | clock-pin slew at TT | 60 ps | partition passes; top 107 ps on 76 pins, miss | sign-off `clocks`, e49d983 |
 | utilization of the routed partition | 53% within 2 points | 54.1% | `scripts/check_floorplan.tcl`, c573b1c |
-| SLVT share | at most 35% at each level | partition 27.2% | `scripts/check_floorplan.tcl` |
+| SLVT share | at most 35% at each level | partition 27.2%, top 3.6% | `scripts/check_floorplan.tcl`, `scripts/check_top_floorplan.tcl` |
 | static IR drop | 0.5% partition, 2.5% top, 3% summed | partition 0.438%; top not measured (workload fails), estimate 2.40% VDD, 2.21% VSS | sign-off `ir` |
 | DRC and LVS | clean | partition clean; top fails (dropped router patches) | sign-off `drc`, `lvs`, e49d983 |
 | coverage (lines, branches) | 90% at each level | partition 100%, 100%; top 100%, 100% | sign-off `coverage` |
 | mutants caught (all, control) | 85%, 70% | partition 96.7%, 90%; top 86.7%, 95% | sign-off `mutants` |
 | scan shift through every chain | every chain | 4 partition chains and 9 top chains pass | `scripts/scan_shift`, e49d983 |
 | four-state reset run | no control output unknown | RTL and partition netlist pass; top netlist fails | `scripts/reset_xcheck`, e49d983 |
+| flat timing, both levels, extracted | no violation | setup passes; hold at FF -18.0 ps (func), -10.2 ps (shift), top registers only | `scripts/flat_timing.tcl`, e49d983 |
 
 Figures that rest on the SRAMs' typical-only Liberty carry its 10% derate and are estimates in that respect.
 
