@@ -208,3 +208,37 @@ result before the detailed route; these misses stand in ``signoff/pending``.
 
 What went right: setup is met at both corners on extracted wires (+28.4 ps at SS), the FFT input registers' hold is
 met with 2,120 hold cells (HB1xp67 to HB4xp67 among them), and no ``scan_out`` path is left over its budget.
+
+Fourth pass: ungated SRAM leaf, extraction on a copy, free legalization
+=======================================================================
+
+Commit 665a297, built in the same clean clone from the clock tree on (synthesis, floorplan and placement were
+unchanged and kept by their content keys). The table SRAM now hangs on an ungated band leaf::
+
+  Clocked u_phase_gen/u_table/u_macro from clknet_leaf_9_clock_band_out_regs, 16.8 um away
+
+The post-route repair extracted a copy in a session of its own and left the cells free while legalizing::
+
+  route_extracted slow: setup WNS 6.5 ps, TNS 0.0 ps, hold WNS -29.8 ps, TNS -63.4 ps
+  route_extracted fast: setup WNS 262.0 ps, TNS 0.0 ps, hold WNS -13.9 ps, TNS -340.0 ps
+  [INFO RSZ-0034] Found 148 slew violations.
+  [INFO RSZ-0038] Inserted 161 buffers in 138 nets.
+  [INFO RSZ-0032] Inserted 71 hold buffers.
+  Route repair: 559 nets to route again
+
+and its second detailed route again took as long as the first and ended clean (25, then 0 violations). The final
+report::
+
+  final slow: setup WNS 9.2 ps, TNS 0.0 ps, hold WNS -29.2 ps, TNS -61.3 ps
+  final fast: setup WNS 277.1 ps, TNS 0.0 ps, hold WNS -18.8 ps, TNS -59.6 ps
+  place6861/A                           320.00  566.63 -246.63 (VIOLATED)
+  wire12446/Y                           320.00  558.19 -238.19 (VIOLATED)
+
+Freeing the legalization did not cure the slew: 45 pins are still over the limit, most of them on the repair's own
+``wire*`` repeaters and the ``place*`` buffers they drive. The repair sizes and places those repeaters with no
+parasitics for the nets it creates (``EST-0027``: wire-load models), so it cannot see the slew that their routed
+wires will have. The hold misses are the same few scan hops as before (``u_input_fanout/g_pair[1].u_feed/
+tap_write_data[38]/SI`` at -10.9 ps at FF in both passes): the repair fixed them on the extracted copy (hold WNS
++0.1 ps before the second route) and the second route took the margin away again. Both faults are left for the next
+round of the repair: estimate the new nets from global routing before repairing them, and keep a hold margin that
+covers the second route.

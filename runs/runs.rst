@@ -200,6 +200,16 @@ named in the last column.
      - 0 (router); patches dropped, see record
      - 2,809
      - ``route-top.rst``, ``signoff-top.rst``
+   * - ``bpmd_top``
+     - 665a297, ungated SRAM leaf, extraction on a copy
+     - GDS, SIGNOFF FAIL (open items only)
+     - +9.2
+     - 0
+     - -19.4 (SS -30.4)
+     - 0
+     - 0
+     - 2,810
+     - ``route-top.rst``, ``signoff-top.rst``
 
 Every top row from the stitched scan chains onward, except the routed-view rows, rests on partition views estimated
 from the placed partition, so its figures are estimates. The GDS row's figures come from the kit's extraction in the final report.

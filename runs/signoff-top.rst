@@ -100,3 +100,42 @@ hold flat, so the partition's 20 ps repair margin covered the 4 to 6 ps that fla
 
 ``scripts/check_top_floorplan.tcl`` passed (``TOP FLOORPLAN CHECK PASSED``), with SLVT at 3.6% of the top's 18,085
 cells. ``make signoff`` ended ``signoff: failed: signoff-top check-reset check-ir check-flat-timing``.
+
+Sign-off of 665a297
+===================
+
+The layout of the fourth pass (``route-top.rst``), signed off in the same clean clone with ``signoff run
+signoff/bpmd_top.toml -j 8``::
+
+  SIGNOFF FAIL bpmd_top (not signed off): 21 passed; failed: equiv, rtl, crossings, ir; open: slack, clocks,
+  electrical, record; not applicable: lock, frozen, antenna, rebuilt, faults
+
+``equiv``, ``rtl``, ``crossings`` and ``ir`` failed only on their open items, under which nothing failed any more
+(``fail pending/*: nothing fails under the pending row``); those rows are removed. Gate simulation (22 runs), the
+power workload, routing, DRC and LVS now pass, and so do equivalence and the RTL comparison. Power is 538.8 mW, the
+static drop 1.96% on VDD and 1.99% on VSS with the bumps as ten points along each strap under a pad, and setup +9.2
+ps at SS. What is left open:
+
+* ``slack``: hold -30.4 ps at SS and -19.4 ps at FF on 5 to 9 scan inputs, each a QN to SI hop between two pairs'
+  spine stages.
+* ``clocks``: clock-pin slew 103.6 ps at TT on 71 registers behind the input fan-out's mid-spine write gates.
+* ``electrical``: 45 pins over the slew limit, on the post-route repair's own repeaters, and ``scan_in[0..7]``
+  reaching the partitions' pins with no port buffer.
+
+The record was then written by ``signoff run ... --only size,placement,routing,power,slack,constrained,exceptions,
+bench,record --record`` into ``runs/signoff.csv`` (top rows), so that a rebuild of this layout is held to these
+figures.
+
+Own checks on this layout::
+
+  ir_sum: passed, summed static drop 2.429% against the 3.0% limit
+  flat_timing: setup worst slack 9.2 ps, total 0.0 ps, 0 violating endpoints (func_SS)
+  flat_timing: hold worst slack -19.4 ps, total -217.2 ps, 40 violating endpoints (func_FF)
+  flat_timing: hold worst slack -10.6 ps, total -65.0 ps, 17 violating endpoints (shift_FF)
+  TOP FLOORPLAN CHECK PASSED (SLVT 3.5% of 18,105 cells)
+  reset_xcheck: scan_out unknown in 8561 samples
+  RESET XCHECK FAIL bpmd_top: 20 failures
+
+The flat hold misses are again only at top registers: 14 of the 20 worst are FFT input registers, whose budget counts
+from the later flat mean arrival, and the rest the scan hops. With the SRAM clock ungated, the four-state run's only
+unknown output is ``scan_out[7]``, from the chain end on ``u_link_master/answer_bit``.

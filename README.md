@@ -19,18 +19,19 @@ The partition `bpmd_part` is signed off: `signoff run signoff/bpmd_part.toml` gi
 passed, in `make signoff` from a clean clone of commit e49d983 (its layout and RTL are those of c573b1c, the same
 content). Its figures are recorded in `runs/signoff.csv`.
 
-The top `bpmd_top` is routed to GDS on the routed partition's views in the same clean run, and it is not signed off:
-SIGNOFF FAIL, 16 checks passed, setup met everywhere (+28.4 ps at SS). Two faults of the flow's own hooks cause most
-of the misses (`runs/signoff-top.rst`): the table SRAM's clock pin was hung on a gated clock leaf, which fails gate
-simulation, equivalence, the power workload and so the static-drop check; and the post-route repair extracted the
-routed database in place, which dropped the router's patches and fails routing, DRC and LVS. Hold misses by up to
-27.4 ps on a few scan hops, and 63 pins exceed the slew limit. Commit 665a297 fixes the two faults in
-`flow/bpmd_top/cts_finish.tcl` and `flow/bpmd_top/route_repair.tcl`; its layout has not been signed off. Every open
-item stands in `signoff/pending` with its figure.
+The top `bpmd_top` is routed to GDS on the routed partition's views and is not signed off. Its latest layout, built in
+a clean clone of commit 665a297, passes 21 sign-off checks, among them gate simulation, equivalence with the RTL,
+power, static drop (1.99%), routing, DRC and LVS, with setup met everywhere (+9.2 ps at SS). Three checks stay open
+(`runs/signoff-top.rst`, `signoff/pending`): hold misses by up to 30.4 ps on 5 to 9 scan hops between pairs, 71
+registers behind the mid-spine write gates see 104 ps of clock slew at TT against 60 ps, and 45 pins exceed the slew
+limit on the post-route repair's own repeaters. The verdict line still reads FAIL, since that run's open-item list
+held rows that nothing failed under any more; those rows are now removed from `signoff/pending`. The first clean-clone run, of
+e49d983, is recorded too: its gated SRAM clock leaf and dropped router patches were what 665a297 fixed.
 
-The own checks on that run: scan shift passes on every chain of both levels, the four-state reset run passes on the
-partition's netlist and fails on the top's, and flat timing across both levels meets setup in both modes and misses
-hold at FF by up to 18.0 ps, only at top registers (`runs/signoff-top.rst`).
+The own checks on the latest layout: scan shift passes on every chain of both levels; the summed static drop is
+2.43% against 3%; flat timing across both levels meets setup in both modes and misses hold at FF by up to 19.4 ps,
+only at top registers; the four-state reset run passes on the RTL and the partition's netlist, and on the top's
+netlist its only unknown output is `scan_out[7]`, whose chain ends on a register that samples an unreset select.
 
 The RTL is frozen from commit c573b1c, with the partition outline of 104.058 x 117.18 um (`doc/plan.rst`, RTL
 freeze). After freeze an RTL change needs a reason from a report, a review or a failing test.
@@ -42,27 +43,32 @@ freeze). After freeze an RTL change needs a reason from a report, a review or a 
 | throughput | at least 266.6 M cells/s | 266.67 M cells/s | top bench, `+test=workload` |
 | latency, cell issue to last virtual channel | at most 23 cycles | 18 cycles, every partition | top bench, `+test=workload` |
 | partition size | about 24,000 cells | 21,174 cells synthesized (`TWIDDLE_BITS` = 12) | partition sign-off, e49d983 |
-| top size | about 12,000 cells | 9,322 cells synthesized, partitions excluded | top sign-off, e49d983 |
-| clk setup at SS, routed, 5% OCV | no violation | partition +10.0 ps; top +28.4 ps | sign-off `slack`, e49d983 |
-| clk hold, routed | no violation at SS or FF | partition +16.0 ps (FF); top -27.4 ps (SS), -18.0 ps (FF), miss | sign-off `slack`, e49d983 |
+| top size | about 12,000 cells | 9,322 cells synthesized, partitions excluded | top sign-off, 665a297 |
+| clk setup at SS, routed, 5% OCV | no violation | partition +10.0 ps; top +9.2 ps | sign-off `slack`, e49d983 and 665a297 |
+| clk hold, routed | no violation at SS or FF | partition +16.0 ps (FF); top -30.4 ps (SS), -19.4 ps (FF) on 5 to 9 scan hops, miss | sign-off `slack`, 665a297 |
 | SRAM clock lead at FF | at least 70 ps | 73.5 ps | partition final report, `runs/partition-route.rst` |
 | partition port skew | 5% of the period (46.9 ps) | 17.8 ps | partition sign-off `clocks` |
-| clock-pin slew at TT | 60 ps | partition passes; top 107 ps on 76 pins, miss | sign-off `clocks`, e49d983 |
+| clock-pin slew at TT | 60 ps | partition passes; top 104 ps on 71 pins, miss | sign-off `clocks`, 665a297 |
+| top clock insertion and skew at SS | given to integration | 768 ps, 85 ps skew, port skew 27.9 ps | top sign-off `clocks`, 665a297 |
 | utilization of the routed partition | 53% within 2 points | 54.1% | `scripts/check_floorplan.tcl`, c573b1c |
-| SLVT share | at most 35% at each level | partition 27.2%, top 3.6% | `scripts/check_floorplan.tcl`, `scripts/check_top_floorplan.tcl` |
-| static IR drop | 0.5% partition, 2.5% top, 3% summed | partition 0.438%; top not measured (workload fails), estimate 2.40% VDD, 2.21% VSS | sign-off `ir` |
-| DRC and LVS | clean | partition clean; top fails (dropped router patches) | sign-off `drc`, `lvs`, e49d983 |
+| SLVT share | at most 35% at each level | partition 27.2%, top 3.5% | `scripts/check_floorplan.tcl`, `scripts/check_top_floorplan.tcl` |
+| static IR drop | 0.5% partition, 2.5% top, 3% summed | partition 0.438%; top 1.96% VDD, 1.99% VSS; summed 2.43% | sign-off `ir`, `scripts/ir_sum`, 665a297 |
+| power, streaming workload | reported | partition 64.2 mW; top 538.8 mW with eight partitions | sign-off `power` |
+| DRC and LVS | clean | clean at both levels | sign-off `drc`, `lvs`, 665a297 |
+| slew and capacitance | Liberty and SDC limits | partition passes; top 45 pins over slew, 2 over capacitance, miss | sign-off `electrical`, 665a297 |
 | coverage (lines, branches) | 90% at each level | partition 100%, 100%; top 100%, 100% | sign-off `coverage` |
 | mutants caught (all, control) | 85%, 70% | partition 96.7%, 90%; top 86.7%, 95% | sign-off `mutants` |
-| scan shift through every chain | every chain | 4 partition chains and 9 top chains pass | `scripts/scan_shift`, e49d983 |
-| four-state reset run | no control output unknown | RTL and partition netlist pass; top netlist fails | `scripts/reset_xcheck`, e49d983 |
-| flat timing, both levels, extracted | no violation | setup passes; hold at FF -18.0 ps (func), -10.2 ps (shift), top registers only | `scripts/flat_timing.tcl`, e49d983 |
+| scan shift through every chain | every chain | 4 partition chains and 9 top chains pass | `scripts/scan_shift`, e49d983 (chains unchanged in 665a297) |
+| four-state reset run | no control output unknown | RTL and partition netlist pass; top netlist: `scan_out[7]` unknown, miss | `scripts/reset_xcheck`, 665a297 |
+| flat timing, both levels, extracted | no violation | setup passes; hold at FF -19.4 ps (func), -10.6 ps (shift), top registers only, miss | `scripts/flat_timing.tcl`, 665a297 |
 
 Figures that rest on the SRAMs' typical-only Liberty carry its 10% derate and are estimates in that respect.
 
 ## Known weaknesses
 
-- The top is not signed off (see Status), and the flow's fixes in 665a297 have not yet produced a layout.
+- The top is not signed off (see Status). Its post-route repair sizes new repeaters with wire-load models and its
+  second detailed route takes back the hold margin it added; both are the next changes to `flow/bpmd_top/route_repair.tcl`.
+- `scan_in[0..7]` reach the partitions' pins with no port buffer.
 - The top's chain 7 ends on `u_link_master/answer_bit`, which samples an unreset select after reset, so
   `scan_out[7]` is unknown after reset in the four-state run; `flow/bpmd_top/scan_chains.tcl` names it among the
   registers cleared in reset.
