@@ -135,6 +135,7 @@ Own checks on this layout::
   TOP FLOORPLAN CHECK PASSED (SLVT 3.5% of 18,105 cells)
   reset_xcheck: scan_out unknown in 8561 samples
   RESET XCHECK FAIL bpmd_top: 20 failures
+  scan_shift: passed, 9 chains of 1820 1820 1820 1820 1820 1820 1820 1821 91 flops
 
 The flat hold misses are again only at top registers: 14 of the 20 worst are FFT input registers, whose budget counts
 from the later flat mean arrival, and the rest the scan hops. With the SRAM clock ungated, the four-state run's only

@@ -58,7 +58,7 @@ freeze). After freeze an RTL change needs a reason from a report, a review or a 
 | slew and capacitance | Liberty and SDC limits | partition passes; top 45 pins over slew, 2 over capacitance, miss | sign-off `electrical`, 665a297 |
 | coverage (lines, branches) | 90% at each level | partition 100%, 100%; top 100%, 100% | sign-off `coverage` |
 | mutants caught (all, control) | 85%, 70% | partition 96.7%, 90%; top 86.7%, 95% | sign-off `mutants` |
-| scan shift through every chain | every chain | 4 partition chains and 9 top chains pass | `scripts/scan_shift`, e49d983 (chains unchanged in 665a297) |
+| scan shift through every chain | every chain | 4 partition chains and 9 top chains pass | `scripts/scan_shift`, e49d983 and 665a297 |
 | four-state reset run | no control output unknown | RTL and partition netlist pass; top netlist: `scan_out[7]` unknown, miss | `scripts/reset_xcheck`, 665a297 |
 | flat timing, both levels, extracted | no violation | setup passes; hold at FF -19.4 ps (func), -10.6 ps (shift), top registers only, miss | `scripts/flat_timing.tcl`, 665a297 |
 
