@@ -60,3 +60,38 @@ check-flat-timing:
 	  grep -E "^(flat_timing|FAIL)" $$log; \
 	  grep -q "^flat_timing: passed" $$log || { echo "FAIL check-flat-timing: $$run (log $$log)"; failed=1; }; \
 	done; exit $$failed
+
+# Report, not a check: the ECO partition's timing against the frozen one at SS, from both sign-offs' netlists and
+# parasitics (clock arrival at the registers, clock-net wire capacitance, worst setup into each transmit's sums and from
+# the slot, control, beat-sign and CODE_ROW registers). It stops on an input that it cannot read.
+.PHONY: report-eco-timing
+ECO_REPORT_DIR ?= $(CHECKS_DIR)/eco_timing
+
+report-eco-timing:
+	@mkdir -p $(ECO_REPORT_DIR)
+	ECO_REPORT_DIR=build/signoff/bpmd_part ECO_REPORT_OUT=$(ECO_REPORT_DIR)/bpmd_part.txt \
+	  sta -no_init -exit scripts/eco_timing_report.tcl > $(ECO_REPORT_DIR)/bpmd_part.log 2>&1 || \
+	  { tail -1 $(ECO_REPORT_DIR)/bpmd_part.log; exit 1; }
+	ECO_REPORT_DIR=build/signoff/bpmd_part_eco ECO_REPORT_CHANGE=$(ECO_RESULTS)/6_0_change.tcl \
+	  ECO_REPORT_OUT=$(ECO_REPORT_DIR)/bpmd_part_eco.txt \
+	  sta -no_init -exit scripts/eco_timing_report.tcl > $(ECO_REPORT_DIR)/bpmd_part_eco.log 2>&1 || \
+	  { tail -1 $(ECO_REPORT_DIR)/bpmd_part_eco.log; exit 1; }
+	@cat $(ECO_REPORT_DIR)/bpmd_part.txt $(ECO_REPORT_DIR)/bpmd_part_eco.txt
+
+# The top's sign-off timing with the ECO partition's views in place of the frozen partition's
+# The views are the ECO hand-off's (make handoff-eco), under the names that signoff/bpmd_top.toml reads. The top's
+# layout and netlist stay as built, since the ECO keeps the partition's outline, pins and clock pin.
+.PHONY: signoff-top-eco-views
+ECO_VIEW_DIR ?= build/views_eco
+
+signoff-top-eco-views:
+	@for file in bpmd_part_eco.lef bpmd_part_eco_SS.lib bpmd_part_eco_TT.lib bpmd_part_eco_FF.lib; do \
+	  test -s $(HANDOFF_DIR)/bpmd_part_eco/$$file || { echo "FAIL signoff-top-eco-views: no $$file (make handoff-eco)"; \
+	  exit 1; }; done
+	@mkdir -p $(ECO_VIEW_DIR)
+	cp $(HANDOFF_DIR)/bpmd_part_eco/bpmd_part_eco.lef $(ECO_VIEW_DIR)/bpmd_part.lef
+	cp $(HANDOFF_DIR)/bpmd_part_eco/bpmd_part_eco_SS.lib $(ECO_VIEW_DIR)/bpmd_part_slow.lib
+	cp $(HANDOFF_DIR)/bpmd_part_eco/bpmd_part_eco_TT.lib $(ECO_VIEW_DIR)/bpmd_part_typical.lib
+	cp $(HANDOFF_DIR)/bpmd_part_eco/bpmd_part_eco_FF.lib $(ECO_VIEW_DIR)/bpmd_part_fast.lib
+	signoff run signoff/bpmd_top.toml -j $(SIGNOFF_JOBS) -D part_views=$(ECO_VIEW_DIR) --only timing \
+	  --out build/signoff/bpmd_top_eco_views
