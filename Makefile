@@ -75,8 +75,8 @@ build/twiddle/w%.count: $(PART_SYNTH_INPUTS)
 
 # Rebuild every level to GDS, sign each off, then run the own checks
 # Every step runs even after a miss, so that one run shows all of them; the target fails if any step failed.
-SIGNOFF_STEPS := signoff-part signoff-top signoff-eco check-scan check-reset check-top-floorplan check-ir check-flat-timing \
-  check-eco check-eco-flat-timing
+SIGNOFF_STEPS := signoff-part signoff-top signoff-eco check-scan check-reset check-part-floorplan check-top-floorplan \
+  check-ir check-flat-timing check-eco check-eco-flat-timing
 
 signoff:
 	@failed=""; for step in $(SIGNOFF_STEPS); do \

@@ -4,7 +4,8 @@ PART_RESULTS ?= build/flow/bpmd_part/results/asap7/bpmd_part/base
 TOP_RESULTS ?= build/flow/bpmd_top/results/asap7/bpmd_top/base
 CHECKS_DIR ?= build/checks
 
-.PHONY: check-reset check-reset-rtl check-reset-netlist check-scan check-top-floorplan check-ir check-flat-timing
+.PHONY: check-reset check-reset-rtl check-reset-netlist check-scan check-part-floorplan check-top-floorplan check-ir \
+  check-flat-timing
 
 # Run the four-state reset check on the RTL and on each level's final netlist
 RESET_PART_NETLIST ?= $(PART_RESULTS)/6_final.v
@@ -36,6 +37,11 @@ TOP_FLOORPLAN_DB ?= $(firstword $(wildcard $(TOP_RESULTS)/6_final.odb $(TOP_RESU
 check-top-floorplan:
 	@test -n "$(TOP_FLOORPLAN_DB)" || { echo "FAIL check-top-floorplan: no placed or routed top database"; exit 1; }
 	openroad -no_init -exit -threads 2 -db $(TOP_FLOORPLAN_DB) scripts/check_top_floorplan.tcl
+
+# Hold the routed partition to its floorplan, spares, scan chains, SLVT share and routed utilization
+check-part-floorplan:
+	@test -s $(PART_RESULTS)/6_final.odb || { echo "FAIL check-part-floorplan: no routed partition database"; exit 1; }
+	openroad -no_init -exit -threads 2 -db $(PART_RESULTS)/6_final.odb scripts/check_floorplan.tcl
 
 # Add the two levels' static IR drop
 check-ir:
