@@ -93,6 +93,16 @@ signoff-top: part-views
 
 .PHONY: signoff-part signoff-top
 
+# Draw the routed ECO partition with the partition's own picture script, under names of its own in runs/
+eco-image: $(ECO_STAMPS)/final-$(ECO_FINAL_KEY)
+	@mkdir -p $(ECO_WORK)/image
+	QT_QPA_PLATFORM=offscreen $(ECO_ORFS) run RUN_SCRIPT=flow/bpmd_part/image.tcl IMAGE_STAGE=6_final \
+	  IMAGE_DIR=$(ECO_WORK)/image RUN_LOG_NAME_STEM=image OPENROAD_CMD="openroad -gui -exit -no_init -threads 4"
+	for picture in $(ECO_WORK)/image/bpmd_part_6_final*.png; do \
+	  cp $$picture runs/$$(basename $$picture | sed 's/^bpmd_part_/bpmd_part_eco_/'); done
+
+.PHONY: eco-image
+
 # Shrink the routed partition's picture for the README
 runs/bpmd_part_routed_small.png: runs/bpmd_part_6_final_routing.png
 	convert $< -resize 400x -colors 64 $@
