@@ -181,8 +181,9 @@ checked a second time in the same way, against the requirements and the plan alo
        with the patched RTL.
      - Passes in the ECO sign-off (SIGNOFF PASS bpmd_part_eco: 29 passed, start 643c414, ``runs/eco-part.rst``):
        equivalence with the patched RTL, setup 18.98 ps at SS over every path, and partition bench ``+test=code_row`` on
-       RTL and netlists, whose cases put the cell 5, 3, -2, 7 under every row of transmit 0 with both signs. Transmit
-       0's loop paths were not compared with transmits 1 to 3 or with c573b1c.
+       RTL and netlists, whose cases put the cell 5, 3, -2, 7 under every row of transmit 0 with both signs.
+       ``make report-eco-timing`` on release 1.0's build compares them: worst setup into transmit 0's sums 41.5 ps
+       at SS (104.1 ps in the start), transmits 1 to 3 at 32.9, 124.7 and 139.8 ps, all met.
    * - 17
      - The fanout rule for the decode registers was applied to transmit 0 only. Transmits 1 to 3 would have about 76
        loads each on one SDFHx1, and four copies for every transmit need 28 flops against the 24 placed.
@@ -197,8 +198,9 @@ checked a second time in the same way, against the requirements and the plan alo
      - Passes in the ECO sign-off from 643c414 (``runs/eco-part.rst``): electrical, and slack with setup 18.98 ps at SS.
        ``make check-eco`` on the same netlist passed the scan shift through four chains, the chain count and the
        four-state reset run. Partition bench ``+test=code_row_reset`` passes in that sign-off, and top bench
-       ``+test=code_row_reset`` on the patched RTL at df0d5b9. Setup from each control register was not reported on its
-       own, so it was not compared with the frozen 95 ps.
+       ``+test=code_row_reset`` on the patched RTL at df0d5b9. ``make report-eco-timing`` on release 1.0's build: the
+       control registers reach the sums with 32.9 ps at SS, against 97.4 ps from ``rotated_slot`` in the start
+       (95 ps at c573b1c), through an inverter and four buffers; met, but 64.5 ps less than the frozen path.
    * - 18
      - The carry-in edit was inferred from a step before mapping. In the mapped netlist transmit 0's a0 b0 need not
        be a net, and each form needs a different edit.
@@ -248,8 +250,8 @@ checked a second time in the same way, against the requirements and the plan alo
        beat-sign net. Equivalence of the ECO netlist with the patched RTL.
      - Passes in the ECO sign-off from 643c414 (``runs/eco-part.rst``), with the groups-of-three prefix that the plan
        now gives: setup 18.98 ps at SS, electrical and equivalence. The routed round's worst path, 2.5 ps at SS through
-       the negation into ``vc_data[70]``, took a threshold swap of 9 cells. Not yet run: flat timing of the top with the
-       ECO partition.
+       the negation into ``vc_data[70]``, took a threshold swap of 9 cells. Flat timing of the top with the ECO partition
+       in all eight places passes in release 1.0's run (``make check-eco-flat-timing``).
    * - 22
      - x = NAND2(b0, not c) is (not b0) or c, not b0 or c. Transmit 0 then carries 1 out of bit 0 for a0 = 1, b0 = 0,
        c = 0 and 0 for a0 = 1, b0 = 1, c = 0, so even the reset setting adds wrongly.

@@ -14,7 +14,10 @@ power and time it. Every figure names the run that made it. The partition was bu
 643c414 and passed sign-off. The top took its synthesis, floorplan and placement from the same build, and its tree,
 routing and final stage were rebuilt at 3c69a17 with the final hold swap of e0f6248. It passed sign-off and is named
 the 3c69a17 build below (``runs/closure.rst``). The code-row select ECO was applied to the 643c414 partition in the ECO
-run (``runs/eco-part.rst``), and the ECO partition's figures come from its ``bpmd_part_eco`` sign-off.
+run (``runs/eco-part.rst``), and the ECO partition's figures come from its ``bpmd_part_eco`` sign-off. Release 1.0
+(a324e25) rebuilt all three levels from an empty ``build/`` in one ``make signoff``, and its final DEF and netlists are
+byte for byte those of these builds (``runs/release-1.0.rst``), so every figure below is also the release's. The
+hand-off files of release 1.0 were written by ``make handoff`` in that run's clone.
 
 Hand-off views
 ==============
@@ -210,7 +213,9 @@ The clock report is ``<level>_<corner>.clocks.txt`` of the hand-off, measured on
 holds the TT figures too. The mean and skew of ``clk`` at SS are also the sign-off's at every level. The partition's
 figures count from its own ``clk`` pin and are already part of the top's. The ECO partition keeps the frozen clock
 tree, which its sign-off compares (``frozen``, no change), but its registers see the edge 7.7 ps later at SS and
-3.8 ps later at FF than those of the 643c414 partition. Flat timing with the ECO partition includes this difference.
+3.8 ps later at FF than those of the 643c414 partition. The ECO's new and rerouted signal wires run beside the clock
+nets and add 10.7% to their wire capacitance at SS (``runs/eco-part.rst``, Timing against the frozen partition). Flat
+timing with the ECO partition includes this difference.
 
 At 3c69a17 the top's band port registers lie at most 24.6 ps from the mean at SS, against the port-skew limit of
 46.9 ps. The partition's port registers lie at most 18.1 ps from its mean at 643c414, and 18.9 ps in the ECO run
@@ -673,12 +678,14 @@ partition's drop is measured with its M6 pins held ideal, and the top's with the
 Open items
 ==========
 
-* The figures above do not come from one ``make signoff`` from an empty ``build/`` at a single commit. The top's tree,
-  routing and final stage were rebuilt on the earlier stages of the 643c414 build (``runs/closure.rst``), and a clean
-  run at one commit will replace them.
-* The top has not been rebuilt with the ECO partition. Flat timing covers it in all eight places, but the top's power,
+* The figures above come from stage-by-stage builds, which release 1.0's single ``make signoff`` from an empty
+  ``build/`` reproduced byte for byte in every final DEF and netlist (``runs/release-1.0.rst``).
+* The top has not been rebuilt with the ECO partition. Flat timing covers it in all eight places, and the top's
+  sign-off timing checks pass on the ECO partition's views (``make signoff-top-eco-views``), but the top's power,
   static drop and scan chains with eight ECO partitions are not measured.
-* ``make handoff`` and ``make handoff-eco`` have not yet run from a clean checkout. The hand-off scripts
-  (``flow/handoff/write_level``) were run directly on the final databases of the 643c414 partition, the 3c69a17 top
-  and the ECO run, which gave the files, figures and readback above.
+* The files, figures and readback above came from the hand-off scripts (``flow/handoff/write_level``) run directly
+  on the final databases of the 643c414 partition, the 3c69a17 top and the ECO run. ``make handoff`` then ran in
+  release 1.0's clone after its ``make signoff`` and wrote every file of the three levels in 9 minutes 40 seconds.
+  Compared with the earlier files, its Liberty, LEF, netlists, SDC, clock reports and early clock-to-output files are
+  identical, its SPEF differ only in the ``*DATE`` line and its GDS only in the library's and structures' time stamps.
 * The current of each bump, and the drop with your own package, are not measured.

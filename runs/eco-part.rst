@@ -114,9 +114,68 @@ The full change on the 227d2c8 partition (233 spares, 427 new cells) passed ever
 still expected link register 2 to read zero, and ``record``, at 10.0 ps setup and 8.2 ps hold. The first round on the
 643c414 partition had no threshold swap and came out at 2.5 ps setup at SS, which is why the round now ends with one.
 
+Timing against the frozen partition
+===================================
+
+``make report-eco-timing`` (``scripts/eco_timing_report.tcl``) reads both sign-offs' netlists and SS parasitics with
+the partition's functional SDC at SS. On release 1.0's build (a324e25), whose partition and ECO layouts are byte for
+byte those above::
+
+  eco_timing_report: build/signoff/bpmd_part, SS, func
+  clock arrival: 1345 register clock pins, mean 316.5 ps, earliest 298.0 ps, latest 346.6 ps
+  clock nets: 201, wire capacitance 665.4 fF
+  transmit 0 sums: worst setup 104.1 ps
+  transmit 1 sums: worst setup 113.4 ps
+  transmit 2 sums: worst setup 123.6 ps
+  transmit 3 sums: worst setup 97.4 ps
+  rotated_slot (2 registers): worst setup 97.4 ps, to u_accumulator/sum[131]$_SDFF_PP0_/D
+
+  eco_timing_report: build/signoff/bpmd_part_eco, SS, func
+  clock arrival: 1345 register clock pins, mean 324.6 ps, earliest 305.3 ps, latest 351.4 ps
+  clock nets: 201, wire capacitance 736.3 fF
+  transmit 0 sums: worst setup 41.5 ps
+  transmit 1 sums: worst setup 32.9 ps
+  transmit 2 sums: worst setup 124.7 ps
+  transmit 3 sums: worst setup 139.8 ps
+  rotated_slot (2 registers): worst setup 44.2 ps, to u_accumulator/sum[169]$_SDFF_PP0_/D
+  controls (7 registers): worst setup 32.9 ps, to u_accumulator/sum[227]$_SDFF_PP0_/D
+  beat_sign (1 registers): worst setup 235.4 ps, to u_accumulator/vc_data[49]$_SDFF_PP0_/D
+  code_row (12 registers): worst setup 620.2 ps, to spare_47/D
+
+The report stops with ``FAIL`` on an input that it cannot read; with the ECO's change file missing it printed
+``FAIL eco_timing_report: /nonexistent/6_0_change.tcl not found`` and the target failed.
+
+Clock. The ECO keeps the clock tree's cells and connections (sign-off's ``frozen``), but its registers see the edge
+8.1 ps later on average at SS. The wire capacitance of the clock nets rose by 70.9 fF (10.7%), from the ECO's new and
+rerouted signal wires beside them: the round's detailed route reworked the wires around the changed nets, and the
+coupling of a clock net counts in its load. A probe of the two routed databases (an ad hoc OpenSTA and odb session
+on the flow's own SPEF, not a committed script) found the wires of 27 of the 193 clock nets changed, the ``clk`` port
+net's among them (1.75 to 2.08 fF), and the arrival 2.2 ps later at the root buffer's input and 14.6 to 16.3 ps later
+at the accumulator's hold-clock leaves, which carry the most new wiring nearby. Flat timing with
+the ECO partition in all eight places passes (+19.0 ps setup, +5.1 ps hold), so nothing was changed for it. A later ECO
+should keep the clock nets' wires out of the detailed route's rework and their neighbouring tracks free.
+
+Paths. The plan put the slot decode one stage earlier so that the controls reach the accumulators from registers, as
+``rotated_slot`` did at 95 ps (c573b1c) and 97.4 ps (the start). The control registers reach the sums with 32.9 ps:
+each of the seven spare flops that hold them sits where the spares were placed, and its decode net reaches some 100
+accumulator pins through an inverter and a chain of four BUFx16f that repair added (340 ps at SS from the flop's
+output to the last buffer's). Transmit 0's sums lost
+62.6 ps, mostly to the operand XOR2 (93 ps on the worst path, which starts at ``rotated_q[1]``); its loop gained only
+the AO22. Transmits 2 and 3 kept or gained slack. All of these meet the clock, and the partition's worst path is still
+the start's own (+19.0 ps).
+
+Top sign-off on the ECO views
+=============================
+
+On release 1.0's build the top's sign-off timing checks ran on the ECO partition's hand-off views in place of the
+frozen ones (``make signoff-top-eco-views``): all eight passed (``SIGNOFF PARTIAL bpmd_top: 8 passed``), with setup
++19.3 ps at SS and hold +5.1 ps at FF, the figures of the frozen views, since the top's worst paths are its own
+(``runs/release-1.0.rst``).
+
 Not run or open
 ===============
 
 The partition's own final setup swap (``flow/bpmd_part/setup_swap.tcl``) is not run in the ECO's final report, since
 its extraction takes eight threads. The round's own swap, on four threads, does the same on the ECO's paths. The ECO
-partition is not placed in the top, and flat timing across both levels was not run on it.
+partition is not placed in the top's layout: the top's GDS holds the frozen partition. The top is timed with it flat
+(``make check-eco-flat-timing``, which passes) and, through its views, by the top's sign-off timing above.

@@ -310,6 +310,38 @@ named in the last column.
      - 0
      - 2,763
      - ``eco-part.rst``
+   * - ``bpmd_part``
+     - a324e25, release 1.0: one ``make signoff`` from an empty ``build/``
+     - GDS, SIGNOFF PASS (27 checks)
+     - +19.0
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 2,683
+     - ``release-1.0.rst``
+   * - ``bpmd_top``
+     - a324e25, release 1.0, same run
+     - GDS, SIGNOFF PASS (28 checks)
+     - +19.3
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 2,925
+     - ``release-1.0.rst``
+   * - ``bpmd_part_eco``
+     - a324e25, release 1.0, same run
+     - GDS, SIGNOFF PASS (28 checks)
+     - +19.0
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 2,763
+     - ``release-1.0.rst``, ``eco-part.rst``
+
+The three release rows reproduce the rows above them byte for byte in the final DEF and netlist.
 
 Every top row from the stitched scan chains onward, except the routed-view rows, rests on partition views estimated
 from the placed partition, so its figures are estimates. The GDS row's figures come from the kit's extraction in the final report.

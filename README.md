@@ -15,48 +15,49 @@ Makefile rule for `runs/bpmd_part_routed_small.png`.
 
 ## Status
 
-Status at commit 3c69a17 (flow) with e0f6248 (final-stage hold swap), built in one clean clone by `make signoff
-SIGNOFF_RECORD=--record`, each stage rerun only when its inputs' content changed, with the ECO's steps (`make eco-final
-signoff-eco check-eco check-eco-flat-timing`) run by their own targets in the same clone (`runs/closure.rst`):
+Release 1.0 is commit a324e25. One `make signoff SIGNOFF_RECORD=--record` from an empty `build/` in a clean clone of
+that commit built every level from the RTL to GDS, the ECO included, signed each off and ran the own checks, and ended
+with `signoff: every step passed` (`runs/release-1.0.rst`):
 
-- `bpmd_part`: `SIGNOFF PASS bpmd_part: 27 passed`, built from an empty `build/` at 643c414 (the partition's flow has
-  not changed since).
-- `bpmd_top`: `SIGNOFF PASS bpmd_top: 28 passed`, its tree, routing and final stage rebuilt at 3c69a17 and e0f6248 on
-  the partition above.
+- `bpmd_part`: `SIGNOFF PASS bpmd_part: 27 passed`.
+- `bpmd_top`: `SIGNOFF PASS bpmd_top: 28 passed`, on the partition above.
 - `bpmd_part_eco`, the code-row select ECO on that partition: `SIGNOFF PASS bpmd_part_eco: 28 passed`, with 56 of
   21,560 start cells moved or removed (0.26%, limit 3%) and equivalence to the patched RTL (`runs/eco-part.rst`).
-- Own checks: scan shift through every chain of all three levels, the four-state reset run on the RTL and on the routed netlists of the partition, the top and the ECO partition, the top's floorplan (SLVT 3.6%), the summed static drop (2.419% against 3%), flat timing across both levels in both modes at SS and FF, and the same with the ECO partition in all eight places: all pass (`runs/closure.rst`).
+- Own checks: scan shift through every chain of all three levels, the four-state reset run on the RTL and on the
+  routed netlists of the partition, the top and the ECO partition, the top's floorplan (SLVT 3.6%), the summed static
+  drop (2.419% against 3%), flat timing across both levels in both modes at SS and FF, and the same with the ECO
+  partition in all eight places: all pass.
 
-Closed since the 227d2c8 layouts: flat timing's hold miss at FF (the partition's fast view carries the late clock-to-output, so
-the top's repairs now add the measured difference as hold margin on the registers behind partition outputs), the
-partition's blanket 20 ps hold margin (now only on registers that capture inputs: 556 hold buffers from 1,273, routed
-utilization 53.1% from 54.1%), the top's port skew (24.6 ps from 43.3 ps, by splitting wide clock leaves with copies
-of the leaf buffer), the FFT input hold reading (the post-route repair reads the constraints over the extraction), and
-the ECO with its specification, two reviews, bench patch, stage and sign-off.
+A repeat of the same run in a second clean clone, beside it, gave the same result, and the final DEF and netlist of
+every level are byte for byte those of the earlier stage-by-stage build that `runs/closure.rst` and
+`runs/eco-part.rst` record, so their figures and pictures are the release's. The `--record` run left
+`runs/signoff.csv` unchanged.
 
-Open: `signoff/pending` is empty. One `make signoff` from an empty `build/` at a single commit has not been made for these layouts (see Known weaknesses), so release 1.0 is not yet cut.
+Open: `signoff/pending` is empty, and no sign-off check or own check fails. What is weak or not checked is listed under
+Known weaknesses.
 
 The RTL is frozen from commit c573b1c, with the partition outline of 104.058 x 117.18 um (`doc/plan.rst`, RTL
 freeze). The ECO's RTL change is `eco/rtl.patch`, applied to a copy under `build/eco`.
 
 ## Targets and results
 
-Figures are from the sign-off runs of the status above (`runs/signoff.csv`), unless the run column says otherwise.
+Figures are from the sign-offs and own checks of release 1.0's run at a324e25 (`runs/signoff.csv`,
+`runs/release-1.0.rst`), unless the run column says otherwise.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
 | throughput | at least 266.6 M cells/s | 266.67 M cells/s | top bench, `+test=workload` |
 | latency, cell issue to last virtual channel | at most 23 cycles | 18 cycles, every partition | top bench, `+test=workload` |
-| partition size | about 24,000 cells | 21,174 cells synthesized (`TWIDDLE_BITS` = 12) | partition sign-off, 643c414 |
-| top size | about 12,000 cells | 9,322 cells synthesized, partitions excluded | top sign-off, 3c69a17 |
+| partition size | about 24,000 cells | 21,174 cells synthesized (`TWIDDLE_BITS` = 12) | partition sign-off |
+| top size | about 12,000 cells | 9,322 cells synthesized, partitions excluded | top sign-off |
 | clk setup at SS, routed, 5% OCV | no violation | partition +19.0 ps; top +19.3 ps; ECO partition +19.0 ps | sign-off `slack` |
 | clk hold, routed | no violation at SS or FF | partition +24.6 ps (SS), +7.9 ps (FF); top +7.2 ps (SS), +5.1 ps (FF); ECO +6.2 ps (FF) | sign-off `slack` |
 | SRAM clock lead at FF | at least 70 ps | 73.5 ps | partition final report, `runs/partition-route.rst` (c573b1c) |
-| partition port skew | 5% of the period (46.9 ps) | 18.1 ps | partition sign-off `clocks`, 643c414 |
-| top port skew at SS | 46.9 ps | 24.6 ps | top sign-off `clocks`, 3c69a17 |
+| partition port skew | 5% of the period (46.9 ps) | 18.1 ps | partition sign-off `clocks` |
+| top port skew at SS | 46.9 ps | 24.6 ps | top sign-off `clocks` |
 | clock-pin slew at TT | 60 ps | partition 26.8 ps; top 53.6 ps | sign-off `clocks` |
-| top clock insertion and skew at SS | given to integration | 776 ps, 84.7 ps skew | top sign-off `clocks`, 3c69a17 |
-| utilization of the routed partition | 53% within 2 points | 53.1% | `scripts/check_floorplan.tcl`, 643c414 |
+| top clock insertion and skew at SS | given to integration | 776 ps, 84.7 ps skew | top sign-off `clocks` |
+| utilization of the routed partition | 53% within 2 points | 53.1% | `scripts/check_floorplan.tcl` on the routed partition, run on its own after the release run |
 | partition outline | at most 12,194 um2 | 12,193.5 um2 | partition sign-off `goals` |
 | SLVT share | at most 35% at each level | partition 28.0%, ECO 28.8%, top 3.6% | `scripts/check_floorplan.tcl`, ECO run record, `scripts/check_top_floorplan.tcl` |
 | static IR drop | 0.5% partition, 2.5% top, 3% summed | partition 0.432%; ECO 0.468%; top 1.99%; summed 2.419% | sign-off `ir`, `scripts/ir_sum` |
@@ -76,14 +77,26 @@ Figures that rest on the SRAMs' typical-only Liberty carry its 10% derate and ar
 
 ## Release
 
-Release 1.0 is not cut yet. Its run, one `make signoff SIGNOFF_RECORD=--record` from an empty `build/` at the release commit with the ECO included, and CI once on that commit, come first; the layouts above are the candidate. CI (`.ci/run` with an empty `HOME`) passed on a clean clone of e0f6248: `ci: 8 passed, 0 failed` in 10 minutes 22 seconds.
+Release 1.0 is commit a324e25, and the figures above come from its run (`runs/release-1.0.rst`):
+
+- `make signoff SIGNOFF_RECORD=--record` from an empty `build/` in a clean clone of a324e25: `signoff: every step
+  passed`, with `SIGNOFF PASS` at `bpmd_part` (27 checks), `bpmd_top` (28) and `bpmd_part_eco` (28) and every own
+  check. The `--record` left `runs/signoff.csv` unchanged. The lock was compared in the project's own checkout
+  (`signoff run --only lock` passed at all three levels); in a clone outside it `lock` is not applicable.
+- `make handoff` in the same clone, after the run, wrote every hand-off file of `bpmd_part`, `bpmd_top` and the ECO
+  partition in 9 minutes 40 seconds, with no flow stage rebuilt.
+- CI (`.ci/run` with an empty `HOME`) on a clean clone of a324e25: `ci: 8 passed, 0 failed` in 13 minutes 14 seconds,
+  beside the release run's ECO step.
+- The top's own sign-off was rerun on the ECO partition's views (`make signoff-top-eco-views`, timing checks only,
+  the top's layout as built): all 8 timing checks passed, with setup +19.3 ps at SS and hold +5.1 ps at FF, the
+  figures of the frozen views, since the top's worst paths are its own.
+
+The routed partition's floorplan check (`scripts/check_floorplan.tcl`) was not a step of `make signoff` at a324e25.
+It passed on the release layout when run on its own (utilization 53.1%, SLVT 28.0%, 4 chains of 330 to 331 flops), and
+is a step from f368ad0 on.
 
 ## Known weaknesses
 
-- Not one `make signoff` from an empty `build/` at a single commit: the partition was built empty at 643c414, the
-  top's tree onward at 3c69a17, and the top's final stage ran with e0f6248's hold swap, each stage kept or rerun by
-  the content of its inputs (`runs/closure.rst`). A later `make signoff` in that clone reruns the top's final stage,
-  since its key was taken before the swap landed.
 - The top's mutant score is at its bar (26 of 30 on the default draw). The five survivors of the two draws change
   state that no port shows within the specification (`runs/mutants-top.rst`).
 - The partition's Liberty views hold the late clock-to-output only. The top's repairs add the measured difference
@@ -96,6 +109,12 @@ Release 1.0 is not cut yet. Its run, one `make signoff SIGNOFF_RECORD=--record` 
   own runs and are not part of a sign-off run, since the top bench already has sign-off's maximum of 12 runs.
 - The benches hold the RTL's assertions off until the first reset has been held for its full length; before that the
   synchronous resets have not reached every register, and sign-off's gate simulation draws the power-up values.
+- The ECO partition's registers see the clock 7.7 ps later at SS than the frozen partition's, though the tree is
+  unchanged: the ECO's new and rerouted wires beside the clock nets add 10.7% to their wire capacitance
+  (`make report-eco-timing`, `runs/eco-part.rst`). Flat timing with the ECO partition passes.
+- The ECO's control registers reach the accumulators with 32.9 ps of setup at SS, where `rotated_slot` had 97.4 ps in
+  the frozen partition, and transmit 0's sums fell from 104.1 to 41.5 ps: the spare flops drive their decodes through
+  a chain of four buffers, and transmit 0's operands take an XOR2. The ECO's worst path is still the start's own.
 
 ## Layout of the repository
 
@@ -130,14 +149,18 @@ lock,design,bench,coverage,mutants` at both levels, the partition flow through p
 `scripts/check_floorplan.tcl`, and `signoff run --early` on the placed partition and on the synthesized top.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, the ECO included, runs `signoff run` on each, and
-then the own checks: scan shift, four-state reset run on the netlists, the top's floorplan, the sum of the two levels'
-static drop, flat timing across both levels, the ECO netlist's scan chains and reset run, and flat timing with the
+then the own checks: scan shift, four-state reset run on the netlists, the routed partition's and the top's
+floorplans, the sum of the two levels' static drop, flat timing across both levels, the ECO netlist's scan chains and reset run, and flat timing with the
 ECO partition in all eight places. `make signoff SIGNOFF_RECORD=--record` also writes the sign-offs' figures to
 `runs/signoff.csv`, to be committed after a change that moves them.
 
 `make handoff` writes, for each level, the GDS, LEF abstract, Liberty at SS, TT and FF (one corner a session, from an
 SDC without driving cells), netlist, SPEF at each corner and the SDC of each mode into `build/handoff/<level>/`;
 `make handoff-eco` does the same for the ECO partition. `doc/integration.rst` is the guide that goes with them.
+
+After `make signoff` and `make handoff`, `make report-eco-timing` writes the ECO partition's timing against the
+frozen one (a report with no limit), and `make signoff-top-eco-views` runs the top's sign-off timing checks on the ECO
+partition's views.
 
 Other targets: `make part-final` and `make part-views` (partition GDS, and its LEF and Liberty views, one corner a
 session), `make top-final` (top GDS; `PART_VIEWS=build/views` takes the routed partition's views), `make eco-final`
