@@ -180,7 +180,8 @@ The partition was built from an empty ``build/`` at 643c414 and has not changed 
 floorplan and placement are those of that build; its tree, routing and final stage were rebuilt at 3c69a17, and the
 final stage read the hold swap of e0f6248, which landed while the route stage ran. Each stage was kept or rebuilt by
 the content of its inputs. This is not one ``make signoff`` from an empty ``build/`` at a single commit: that would
-take about three hours more, and is the first step of the next round.
+take about three hours more. It was made next, at a324e25, and reproduced these layouts byte for byte in every
+final DEF and netlist (``release-1.0.rst``).
 
 Own checks
 ==========

@@ -2,7 +2,7 @@
 Release 1.0: one clean ``make signoff``
 ===========================================
 
-Release 1.0 is commit a324e25. Its run is one ``make signoff SIGNOFF_RECORD=--record`` from an empty ``build/`` in
+Release 1.0 is commit a324e25, tagged ``release-1.0``. Its run is one ``make signoff SIGNOFF_RECORD=--record`` from an empty ``build/`` in
 a clean clone of that commit, with every level built from the RTL to GDS, the ECO included, each level signed off
 and the own checks run after them. Nothing was built or kept from an earlier run.
 
@@ -197,6 +197,14 @@ CI (``.ci/run`` with an empty ``HOME``) on a clean clone of a324e25, while the r
 
   ci: 8 passed, 0 failed
   real    13m13.834s
+
+Later commits
+=============
+
+The commits after a324e25 add these records, ``make report-eco-timing``, ``make signoff-top-eco-views``,
+``make eco-image`` and the routed partition's floorplan check as a step of ``make signoff``. None of them is an input of
+a flow stage: in the repeat's clone, checked out at 8d59667, every stage key of the partition, the top and the ECO was
+unchanged, so the stages would not rerun.
 
 Not checked
 ===========

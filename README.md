@@ -77,7 +77,11 @@ Figures that rest on the SRAMs' typical-only Liberty carry its 10% derate and ar
 
 ## Release
 
-Release 1.0 is commit a324e25, and the figures above come from its run (`runs/release-1.0.rst`):
+Release 1.0 is commit a324e25 (tag `release-1.0`), and the figures above come from its run
+(`runs/release-1.0.rst`). The commits after it add the release's records, the ECO report and picture targets and the
+partition's floorplan step; they change no flow stage's inputs (in the repeat's clone, checked out at 8d59667, no stage
+key changed, so `make signoff` there rebuilds nothing).
+
 
 - `make signoff SIGNOFF_RECORD=--record` from an empty `build/` in a clean clone of a324e25: `signoff: every step
   passed`, with `SIGNOFF PASS` at `bpmd_part` (27 checks), `bpmd_top` (28) and `bpmd_part_eco` (28) and every own
