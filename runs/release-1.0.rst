@@ -2,9 +2,9 @@
 Release 1.0: one clean ``make signoff``
 ===========================================
 
-Release 1.0 is commit a324e25, tagged ``release-1.0``. Its run is one ``make signoff SIGNOFF_RECORD=--record`` from an empty ``build/`` in
-a clean clone of that commit, with every level built from the RTL to GDS, the ECO included, each level signed off
-and the own checks run after them. Nothing was built or kept from an earlier run.
+Release 1.0 is commit a324e25, tagged ``release-1.0``. Its run is one ``make signoff SIGNOFF_RECORD=--record`` from
+an empty ``build/`` in a clean clone of that commit, with every level built from the RTL to GDS, the ECO included,
+each level signed off and the own checks run after them. Nothing was built or kept from an earlier run.
 
 How the run was made
 ====================
@@ -126,7 +126,11 @@ one clean ``make signoff``               e49d983          a324e25
 =======================================  ===============  ===============
 
 The partition's hold at FF fell because its 20 ps margin now applies only to the registers that capture inputs. The
-top's setup fell with the rebuilt tree; its cause is in ``closure.rst``.
+top's setup fell with the rebuilt tree. Its worst path at SS (sign-off's ``setup.rpt``) runs from the sequencer's
+``state[1]`` to the enable of a copy of pair 2's mid-write clock gate in the input fan-out, whose clock pin the tree
+reaches 578 ps after the edge at the port, against 832 ps for the band register that launches the enable. A clock
+gate stands ahead of the registers that it drives, so its enable loses the 254 ps. The path at 227d2c8 was not
+compared.
 
 Layouts
 =======
