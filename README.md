@@ -113,6 +113,9 @@ is a step from f368ad0 on.
   own runs and are not part of a sign-off run, since the top bench already has sign-off's maximum of 12 runs.
 - The benches hold the RTL's assertions off until the first reset has been held for its full length; before that the
   synchronous resets have not reached every register, and sign-off's gate simulation draws the power-up values.
+- The top's setup at SS is +19.3 ps (+48.9 ps at 227d2c8). Its worst path ends at a clock gate's enable in the input
+  fan-out, whose clock pin sits 254 ps earlier on the tree than the band register that launches the enable
+  (`runs/release-1.0.rst`).
 - The ECO partition's registers see the clock 7.7 ps later at SS than the frozen partition's, though the tree is
   unchanged: the ECO's new and rerouted wires beside the clock nets add 10.7% to their wire capacitance
   (`make report-eco-timing`, `runs/eco-part.rst`). Flat timing with the ECO partition passes.
