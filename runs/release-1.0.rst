@@ -202,6 +202,11 @@ CI (``.ci/run`` with an empty ``HOME``) on a clean clone of a324e25, while the r
   ci: 8 passed, 0 failed
   real    13m13.834s
 
+and on a clean clone of d2529c8, which adds these records, with the machine otherwise idle::
+
+  ci: 8 passed, 0 failed
+  real    11m13.211s
+
 Later commits
 =============
 

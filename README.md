@@ -90,7 +90,8 @@ key changed, so `make signoff` there rebuilds nothing).
 - `make handoff` in the same clone, after the run, wrote every hand-off file of `bpmd_part`, `bpmd_top` and the ECO
   partition in 9 minutes 40 seconds, with no flow stage rebuilt.
 - CI (`.ci/run` with an empty `HOME`) on a clean clone of a324e25: `ci: 8 passed, 0 failed` in 13 minutes 14 seconds,
-  beside the release run's ECO step.
+  beside the release run's ECO step; on a clean clone of d2529c8, with the release records, in 11 minutes 13 seconds
+  with the machine otherwise idle.
 - The top's own sign-off was rerun on the ECO partition's views (`make signoff-top-eco-views`, timing checks only,
   the top's layout as built): all 8 timing checks passed, with setup +19.3 ps at SS and hold +5.1 ps at FF, the
   figures of the frozen views, since the top's worst paths are its own.
