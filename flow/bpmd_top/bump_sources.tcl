@@ -3,7 +3,7 @@
 # Run from the project root on a database with the power grid, for example
 #   BUMP_SOURCES=build/bump_sources.txt openroad -no_init -exit -threads 1 \
 #     -db build/flow/bpmd_top/results/asap7/bpmd_top/base/2_floorplan.odb flow/bpmd_top/bump_sources.tcl
-# and paste the file's lines into the [power] table of signoff/bpmd_top.toml.
+# and paste the file's lines into the [power] table of signoff/bpmd_top.common.toml.
 if {![info exists ::env(BUMP_SOURCES)]} {
   error "set BUMP_SOURCES to the file for the table lines"
 }
