@@ -15,31 +15,39 @@ include flow/bpmd_top/level.mk
 include scripts/checks.mk
 include flow/eco.mk
 include flow/handoff.mk
+include flow/top_eco.mk
 
-.PHONY: twiddle-trial help ci model-test function function-part function-top early early-part early-top floorplan-check signoff
+.PHONY: twiddle-trial help ci model-test function function-part function-top function-top-eco early early-part early-top floorplan-check signoff
 
 help:
-	@echo "make ci          model test, benches and mutants, partition through placement, early checks"
+	@echo "make ci          model test, benches and mutants (the shipped top's too), partition through placement, early checks"
 	@echo "make part-place  partition flow through detailed placement"
 	@echo "make top-place   top flow through placement, with the partition's views"
 	@echo "make part-final  partition through routing, fill and GDS; part-views writes its views for the top"
 	@echo "make top-final   top through routing, fill and GDS (PART_VIEWS=build/views for the routed partition)"
 	@echo "make signoff     every level from a clean checkout to GDS, sign-off and the own checks"
-	@echo "make handoff     GDS, LEF, Liberty, netlist, SPEF and SDC of each level in build/handoff (handoff-eco: the ECO)"
+	@echo "make handoff     GDS, LEF, Liberty, netlist, SPEF and SDC of each level in build/handoff (the ECO and the shipped top too)"
 	@echo "make eco-final   code-row select ECO on the routed partition, to GDS; signoff-eco and check-eco judge it"
+	@echo "make top-eco-final  the shipped top: the top's layout streamed with the ECO partition in all eight places;"
+	@echo "                 signoff-top-eco and check-top-eco judge it"
 
 # Check the model
 model-test:
 	python3 model/test_model.py
 
 # Run lock, design, bench and mutants at each level
-function: function-part function-top
+function: function-part function-top function-top-eco
 
 function-part:
 	signoff run signoff/bpmd_part.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/ci/function/bpmd_part
 
 function-top:
 	signoff run signoff/bpmd_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/ci/function/bpmd_top
+
+# The shipped top on the patched copies of the RTL and bench
+function-top-eco: eco-rtl eco-bench
+	signoff run signoff/bpmd_top_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
+	  --out build/ci/function/bpmd_top_eco
 
 # Judge constraints and taps before routing
 early: early-part early-top
@@ -54,8 +62,8 @@ early-top: top-synth
 floorplan-check: part-place
 	openroad -no_init -exit -db $(PART_RESULTS)/3_place.odb scripts/check_floorplan.tcl
 
-ci: model-test check-reset-rtl function part-place floorplan-check early
-	@echo "ci: 8 passed, 0 failed"
+ci: model-test check-reset-rtl function bench-top-eco-rest part-place floorplan-check early
+	@echo "ci: 10 passed, 0 failed"
 
 # Synthesize the partition at each twiddle width
 # The cell counts of this trial chose TWIDDLE_BITS (runs/twiddle-bits.rst).
@@ -74,24 +82,37 @@ build/twiddle/w%.count: $(PART_SYNTH_INPUTS)
 	@test -s $@ || { echo "twiddle-trial: no cell count for W=$*"; exit 1; }
 
 # Rebuild every level to GDS, sign each off, then run the own checks
-# Every step runs even after a miss, so that one run shows all of them; the target fails if any step failed.
-SIGNOFF_STEPS := signoff-part signoff-top signoff-eco check-scan check-reset check-part-floorplan check-top-floorplan \
-  check-ir check-flat-timing check-eco check-eco-flat-timing
+# scripts/signoff_steps runs the phases one after another, the groups of a phase (split by ';') side by side and the
+# steps of a group one after another. Every step runs even after a miss, so that one run shows all of them; the target
+# fails if any step failed. A phase starts once every stage that its steps read is built, so that no two makes build
+# or key one stage at once: the top and the ECO partition are built side by side, the shipped top is streamed once
+# both are done, and the sign-offs and own checks that read them follow.
+SIGNOFF_LOG_DIR ?= build/signoff_steps
+SIGNOFF_PHASES := \
+  "signoff-part" \
+  "top-build ; signoff-eco check-eco ; check-part-floorplan check-reset-rtl check-reset-part check-scan-part" \
+  "top-eco-final" \
+  "signoff-top-run ; signoff-top-eco-run ; check-reset-top ; check-top-eco-reset ; check-scan-top check-top-floorplan \
+    check-top-eco-scan check-top-eco-floorplan bench-top-eco-rest" \
+  "check-ir check-top-eco-ir ; check-flat-timing ; check-eco-flat-timing ; check-top-eco-flat-timing"
 
 signoff:
-	@failed=""; for step in $(SIGNOFF_STEPS); do \
-	  echo "== $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every step passed"
+	MAKE="$(MAKE)" scripts/signoff_steps $(SIGNOFF_LOG_DIR) $(SIGNOFF_PHASES)
 
 signoff-part: part-final part-views
 	signoff run signoff/bpmd_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/bpmd_part
 
-signoff-top: part-views
+# The top, built on the routed partition's views in a make of its own, then signed off
+signoff-top: top-build
+	$(MAKE) --no-print-directory signoff-top-run
+
+top-build: part-views
 	$(MAKE) --no-print-directory PART_VIEWS=build/views top-final
+
+signoff-top-run:
 	signoff run signoff/bpmd_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/bpmd_top
 
-.PHONY: signoff-part signoff-top
+.PHONY: signoff-part signoff-top top-build signoff-top-run
 
 # Draw the routed ECO partition with the partition's own picture script, under names of its own in runs/
 eco-image: $(ECO_STAMPS)/final-$(ECO_FINAL_KEY)

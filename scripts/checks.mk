@@ -4,7 +4,8 @@ PART_RESULTS ?= build/flow/bpmd_part/results/asap7/bpmd_part/base
 TOP_RESULTS ?= build/flow/bpmd_top/results/asap7/bpmd_top/base
 CHECKS_DIR ?= build/checks
 
-.PHONY: check-reset check-reset-rtl check-reset-netlist check-scan check-part-floorplan check-top-floorplan check-ir \
+.PHONY: check-reset check-reset-rtl check-reset-netlist check-reset-part check-reset-top check-scan check-scan-part \
+  check-scan-top check-part-floorplan check-top-floorplan check-ir \
   check-flat-timing
 
 # Run the four-state reset check on the RTL and on each level's final netlist
@@ -16,8 +17,12 @@ check-reset: check-reset-rtl check-reset-netlist
 check-reset-rtl:
 	scripts/reset_xcheck --level both --out $(CHECKS_DIR)/reset_xcheck/rtl
 
-check-reset-netlist:
+check-reset-netlist: check-reset-part check-reset-top
+
+check-reset-part:
 	scripts/reset_xcheck --level part --netlist $(RESET_PART_NETLIST) --out $(CHECKS_DIR)/reset_xcheck/part_netlist
+
+check-reset-top:
 	scripts/reset_xcheck --level top --netlist $(RESET_TOP_NETLIST) --netlist $(RESET_PART_NETLIST) \
 	  --out $(CHECKS_DIR)/reset_xcheck/top_netlist
 
@@ -25,9 +30,13 @@ check-reset-netlist:
 SCAN_PART_NETLIST ?= $(PART_RESULTS)/6_final.v
 SCAN_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
 
-check-scan:
+check-scan: check-scan-part check-scan-top
+
+check-scan-part:
 	scripts/scan_shift --netlist $(SCAN_PART_NETLIST) --top bpmd_part --chains 4 --clocks 'clk*4' \
 	  --out $(CHECKS_DIR)/scan_shift/bpmd_part
+
+check-scan-top:
 	scripts/scan_shift --netlist $(SCAN_TOP_NETLIST) --netlist $(SCAN_PART_NETLIST) --top bpmd_top --chains 9 \
 	  --clocks 'clk*8,reg_clk' --out $(CHECKS_DIR)/scan_shift/bpmd_top
 

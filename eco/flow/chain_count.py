@@ -12,22 +12,35 @@ def fail(message):
 
 
 parser = argparse.ArgumentParser(description="Check that the scan chains hold every scan flop of the ECO netlist.")
-parser.add_argument("--netlist", required=True, help="ECO netlist (6_final.v)")
+parser.add_argument("--netlist", required=True, action="append",
+                    help="netlist (6_final.v); FILE*N counts it N times, as for a partition placed N times in a top")
 parser.add_argument("--log", required=True, help="log of scripts/scan_shift on that netlist")
 arguments = parser.parse_args()
 
 # Count the scan flops, leaving out the spare flops that the ECO did not use, whose data input is still tied low
-text = open(arguments.netlist).read()
 flops = 0
 unused = 0
-for name, pins in re.findall(r"^\s*SDF\w+\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.S | re.M):
-    data = re.search(r"\.D\(\s*\\?(\S+?)\s*\)", pins)
-    if name.startswith("spare_") and data and data.group(1).startswith("spare_low_"):
-        unused += 1
-    else:
-        flops += 1
-if flops == 0:
-    fail(f"no scan flop found in {arguments.netlist}")
+for entry in arguments.netlist:
+    path, _, copies = entry.partition("*")
+    copies = int(copies) if copies else 1
+    try:
+        text = open(path).read()
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    netlist_flops = 0
+    netlist_unused = 0
+    for name, pins in re.findall(r"^\s*SDF\w+\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.S | re.M):
+        data = re.search(r"\.D\(\s*\\?(\S+?)\s*\)", pins)
+        if name.startswith("spare_") and data and data.group(1).startswith("spare_low_"):
+            netlist_unused += 1
+        else:
+            netlist_flops += 1
+    if netlist_flops == 0:
+        fail(f"no scan flop found in {path}")
+    print(f"chain_count: {path}: {netlist_flops} scan flops in use, {netlist_unused} spare flops unused"
+          + (f", counted {copies} times" if copies > 1 else ""))
+    flops += copies * netlist_flops
+    unused += copies * netlist_unused
 print(f"chain_count: {flops} scan flops in use, {unused} spare flops unused")
 
 # Add up the chain lengths that the shift simulation found
