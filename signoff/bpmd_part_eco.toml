@@ -25,6 +25,13 @@ figure = "eco_cells_moved_pct"
 value = "100 * (cells_moved + cells_removed) / (placed_cells - cells_added + cells_removed)"
 max = 3
 
+# Random cycles where the RTL check's proof is incomplete
+# The proof leaves some bits of the rotator multipliers' partial products (ic_low or ic_high) undecided, and the check
+# then compares the final netlist with the RTL over random runs. The default bar is 20,000 cycles; 2,000,000 took 31
+# minutes of the check on three loaded cores, which the top's flow hides in make signoff.
+[limits]
+random_cycles = 2000000
+
 # Bank SRAM
 [[macro]]
 name = "fakeram_256x64"
