@@ -1,9 +1,10 @@
 # The top as it ships: the release top's layout with the code-row select partition in all eight places
 
 # The ECO keeps the partition's outline, pins, pin order and clock pin, and its abstract equals the frozen
-# partition's, so the top's routed layout stands as built. This level reads the top's routed DEF again with the ECO
-# partition's abstract, streams it with the ECO partition's GDS, and signs it off with the ECO partition's views and
-# the patched RTL and bench (build/eco), its database frozen against the top's own.
+# partition's byte for byte, so the top's routed database stands as built and is this level's database too. This
+# level streams it again with the ECO partition's GDS and signs it off with the ECO partition's views and the patched
+# RTL and bench (build/eco). A database read again from the top's DEF would lose the top's hierarchy, and parasitics
+# written from it would no longer name the nets of the hierarchical netlist that the hand-off gives.
 TOP_ECO_WORK    := build/top_eco
 TOP_ECO_FLOW    := $(TOP_ECO_WORK)/flow
 TOP_ECO_RESULTS := $(TOP_ECO_FLOW)/results/asap7/bpmd_top/eco
@@ -46,9 +47,8 @@ top-eco-final: part-views top-eco-views
 top-eco-files: $(TOP_ECO_RESULTS)/6_final.gds
 
 # Key the stage on its inputs' content
-TOP_ECO_INPUTS = $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v \
-	$(TOP_RESULTS)/6_final.sdc $(ECO_GDS) $(TOP_ECO_VIEW_FILES) $(PART_VIEW_DIR)/bpmd_part.lef flow/top_eco.mk \
-	flow/top_eco/read_def.tcl $(TOP_FLOW_DIR)/config.mk
+TOP_ECO_INPUTS = $(TOP_RESULTS)/6_final.def $(ECO_GDS) $(TOP_ECO_VIEW_FILES) $(PART_VIEW_DIR)/bpmd_part.lef \
+	flow/top_eco.mk $(TOP_FLOW_DIR)/config.mk
 
 $(TOP_ECO_WORK)/final.key: bpmd-top-force
 	$(call top_key,$(TOP_ECO_INPUTS))
@@ -60,9 +60,7 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_WORK)/final.key
 	  "partition's abstract differs from the one that the top was routed around"; exit 1; }
 	rm -rf $(TOP_ECO_RESULTS)
 	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_FLOW)/logs/asap7/bpmd_top/eco
-	cp $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/
-	$(TOP_ECO_ORFS) run RUN_SCRIPT=flow/top_eco/read_def.tcl RUN_LOG_NAME_STEM=6_0_read_def \
-	  TOP_ECO_START_ODB=$(TOP_RESULTS)/6_final.odb
+	cp $(TOP_RESULTS)/6_final.def $(TOP_ECO_RESULTS)/
 	$(TOP_ECO_ORFS) do-gds
 	@test -s $@ || { echo "FAIL top-eco-final: no $@"; exit 1; }
 
@@ -99,9 +97,9 @@ check-top-eco-ir:
 
 # The top's floorplan, on this level's database
 check-top-eco-floorplan:
-	@test -s $(TOP_ECO_RESULTS)/6_final.odb || { echo "FAIL check-top-eco-floorplan: no $(TOP_ECO_RESULTS)/6_final.odb"; \
+	@test -s $(TOP_RESULTS)/6_final.odb || { echo "FAIL check-top-eco-floorplan: no $(TOP_RESULTS)/6_final.odb"; \
 	  exit 1; }
-	openroad -no_init -exit -threads 2 -db $(TOP_ECO_RESULTS)/6_final.odb scripts/check_top_floorplan.tcl
+	openroad -no_init -exit -threads 2 -db $(TOP_RESULTS)/6_final.odb scripts/check_top_floorplan.tcl
 
 # Flat timing from this level's sign-off and the ECO partition's: netlists and parasitics of both
 check-top-eco-flat-timing:
@@ -130,11 +128,10 @@ handoff-top-eco: top-eco-final
 
 handoff-top-eco-files: $(HANDOFF_TOP_ECO_FILES)
 
-$(HANDOFF_TOP_ECO_FILES) &: $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.gds \
-		$(TOP_ECO_RESULTS)/6_final.v constraints/bpmd_top.func.sdc constraints/bpmd_top.shift.sdc \
-		$(HANDOFF_SCRIPTS) $(TOP_ECO_VIEW_FILES)
-	$(call handoff_write,bpmd_top_eco,$(TOP_ECO_RESULTS)/6_final.odb,$(TOP_ECO_RESULTS)/6_final.gds, \
-	  $(TOP_ECO_RESULTS)/6_final.v,constraints/bpmd_top.func.sdc,constraints/bpmd_top.shift.sdc, \
+$(HANDOFF_TOP_ECO_FILES) &: $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v \
+		constraints/bpmd_top.func.sdc constraints/bpmd_top.shift.sdc $(HANDOFF_SCRIPTS) $(TOP_ECO_VIEW_FILES)
+	$(call handoff_write,bpmd_top_eco,$(TOP_RESULTS)/6_final.odb,$(TOP_ECO_RESULTS)/6_final.gds, \
+	  $(TOP_RESULTS)/6_final.v,constraints/bpmd_top.func.sdc,constraints/bpmd_top.shift.sdc, \
 	  $(handoff_top_eco_libs))
 
 # make handoff writes the shipped top's views after the other levels'

@@ -5,9 +5,9 @@ Reads the window GDS files that the sign-off command's drc check leaves in OUT/d
 layout each) and the check's verdict in OUT/report.json, for each sign-off output folder given. Prints one line per
 run with its verdict and window count, the lower-left corner of each window on the 10 um grid, and the union over all
 runs. A window is named by its column and row, counted from the die's lower left on the deck's grid (the die cut into
-columns and rows of at most 10 um); its place is the median, over the drawn layers, of the middle of each layer's
-shapes in the clip, since a clip keeps whole shapes that cross its edge. It fails on a folder without windows or
-without a drc verdict, and on a clip with no drawn layer. Run it with a Python that has the klayout
+columns and rows of at most 10 um); its place is the middle of the span of the clip's shapes of at most 2 um, with the
+outer 2% of them on each side left out, since a clip keeps whole shapes that cross its edge. It fails on a folder
+without windows or without a drc verdict, on a clip with no such shape, and on two clips of one run in one window. Run it with a Python that has the klayout
 module ($PYTHON_EXE on this machine).
 """
 
@@ -16,7 +16,6 @@ import glob
 import json
 import math
 import os
-import statistics
 import sys
 
 try:
@@ -52,18 +51,24 @@ for out in arguments.out:
         layout.read(path)
         top = layout.top_cell()
         die = top.dbbox()
-        middles = []
-        for layer in layout.layer_indexes():
-            box = db.Region(top.begin_shapes_rec(layer)).bbox().to_dtype(layout.dbu)
-            if box.empty() or (box.width() >= die.width() and box.height() >= die.height()):
-                continue
-            middles.append(box.center())
-        if not middles:
-            fail(f"{path} has no drawn layer")
         columns = math.ceil(round(die.width(), 3) / 10)
         rows = math.ceil(round(die.height(), 3) / 10)
-        x = statistics.median(point.x for point in middles)
-        y = statistics.median(point.y for point in middles)
+        xs = []
+        ys = []
+        for layer in layout.layer_indexes():
+            shapes = top.begin_shapes_rec(layer)
+            while not shapes.at_end():
+                box = shapes.shape().bbox().transformed(shapes.trans()).to_dtype(layout.dbu)
+                if box.width() <= 2 and box.height() <= 2:
+                    xs.append(box.center().x)
+                    ys.append(box.center().y)
+                shapes.next()
+        if not xs:
+            fail(f"{path} has no shape of at most 2 um")
+        xs.sort()
+        ys.sort()
+        x = (xs[len(xs) // 50] + xs[-1 - len(xs) // 50]) / 2
+        y = (ys[len(ys) // 50] + ys[-1 - len(ys) // 50]) / 2
         windows.append((int((x - die.left) / (die.width() / columns)), int((y - die.bottom) / (die.height() / rows))))
     if not windows:
         fail(f"no window GDS in {out}/drc")

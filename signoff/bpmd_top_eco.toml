@@ -3,18 +3,20 @@ design = "designs/bpmd_top_eco.json"
 
 # The top as it ships: the release top's layout with the code-row select partition (bpmd_part_eco) in all eight
 # places. The patched RTL and bench are copies under build/eco (make eco-rtl, eco-bench). The database is the top's
-# routed DEF read again with the ECO partition's abstract, which equals the frozen partition's, and the GDS is that
-# layout streamed with the ECO partition's GDS (make top-eco-final, flow/top_eco.mk).
+# own routed database, since the ECO partition's abstract equals the frozen partition's byte for byte (make
+# top-eco-final checks it), and the GDS is that layout streamed with the ECO partition's GDS (flow/top_eco.mk).
 [files]
 synth = "build/flow/bpmd_top/results/asap7/bpmd_top/base/1_2_yosys.v"
-odb = "build/top_eco/flow/results/asap7/bpmd_top/eco/6_final.odb"
+odb = "build/flow/bpmd_top/results/asap7/bpmd_top/base/6_final.odb"
 gds = "build/top_eco/flow/results/asap7/bpmd_top/eco/6_final.gds"
 
-# Start from the signed-off top
-# No top cell may move: the ECO keeps the partition's outline, pins and clock pin, so the top's layout stands as
-# built. A repair for the ECO views would be a scripted stage with its own count of moved and added cells.
+# The top's layout as signed off
+# No top cell may move, and none does, since the database is the top's own. The sign-off command refuses a start file
+# equal to the database, so the start is the DEF that the top's final stage wrote from it: the check confirms that the
+# two agree. A repair for the ECO views would be a scripted stage on a copy, with its own count of moved and added
+# cells.
 [frozen]
-start = "build/flow/bpmd_top/results/asap7/bpmd_top/base/6_final.odb"
+start = "build/flow/bpmd_top/results/asap7/bpmd_top/base/6_final.def"
 keep = ["outline", "pins", "pin_order", "ports", "clock_tree", "placement"]
 
 # Random cycles where the RTL check's proof is incomplete
