@@ -93,7 +93,8 @@ check-top-eco-reset:
 
 # The ECO partition's static drop added to the shipped top's
 check-top-eco-ir:
-	scripts/ir_sum build/signoff/bpmd_part_eco/report.json $(TOP_ECO_SIGNOFF)/report.json
+	scripts/ir_sum --levels bpmd_part_eco bpmd_top_eco build/signoff/bpmd_part_eco/report.json \
+	  $(TOP_ECO_SIGNOFF)/report.json
 
 # The top's floorplan, on this level's database
 check-top-eco-floorplan:
