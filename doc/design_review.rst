@@ -198,7 +198,8 @@ checked a second time in the same way, against the requirements and the plan alo
      - Passes in the ECO sign-off from 643c414 (``runs/eco-part.rst``): electrical, and slack with setup 18.98 ps at SS.
        ``make check-eco`` on the same netlist passed the scan shift through four chains, the chain count and the
        four-state reset run. Partition bench ``+test=code_row_reset`` passes in that sign-off, and top bench
-       ``+test=code_row_reset`` on the patched RTL at df0d5b9. ``make report-eco-timing`` on release 1.0's build: the
+       ``+test=code_row_reset`` on the patched RTL at df0d5b9 and as a run of the shipped top's sign-off
+       (``bpmd_top_eco``, bench and gate simulation) at feadf88 (``runs/top-eco.rst``). ``make report-eco-timing`` on release 1.0's build: the
        control registers reach the sums with 32.9 ps at SS, against 97.4 ps from ``rotated_slot`` in the start
        (95 ps at c573b1c), through an inverter and four buffers; met, but 64.5 ps less than the frozen path.
    * - 18
@@ -214,8 +215,10 @@ checked a second time in the same way, against the requirements and the plan alo
      - Passes: the edits applied to the start database of 643c414 alone, before placement, proved equal to the patched
        RTL's synthesis (1,341 of 1,341 registers), and the same check failed with one operand XOR2's control moved to
        the reset net. The final netlist, with 258 spares and 398 new cells, passes equivalence in the ECO sign-off from
-       643c414 (``runs/eco-part.rst``). The proof engine is sign-off's own. Top bench ``+test=code_rows`` and
-       ``+test=map_out`` pass on the patched RTL at df0d5b9.
+       643c414 (``runs/eco-part.rst``). The proof engine is sign-off's own; its ``rtl`` check against the patched RTL
+       leaves some multiplier bits to random cycles (``runs/top-eco.rst``, Equivalence). Top bench
+       ``+test=code_rows`` and ``+test=map_out`` pass on the patched RTL at df0d5b9, and as runs of the shipped top's
+       sign-off at feadf88.
    * - 19
      - The bound of 4 x 46,341 is wrong. W = 13, slot 1, d = 126, I = Q = -32768 gives I' = -46,344, and the frozen
        rotation formula gives 46,343.4, not a figure below 46,342.

@@ -8,6 +8,13 @@ angle-engine output bus, ``clk``, the resets and the scan pins sit on the south 
 edge beside the south band. Signals use M2 to M7, and M8 and M9 carry power only. You feed VDD and VSS through
 micro-bumps on the M9 straps.
 
+The tape-out top is ``bpmd_top_eco``: the same top layout with the code-row select partition (``bpmd_part_eco``) in
+all eight places. The ECO keeps the partition's outline, pins, pin order and clock pin, and its abstract equals the
+frozen partition's byte for byte, so the top's floorplan, pins, clock tree and routing are those of ``bpmd_top``; its
+GDS holds the ECO partition's layout, its timing models read the ECO partition's, and its RTL and bench are the
+patched ones. Integrate the files in ``build/handoff/bpmd_top_eco/``. The frozen top's figures stay below beside the
+shipped top's, for comparison.
+
 The ports, registers and link frame are specified in the interface document, and the pipeline, resets and floorplan in
 the design specification. This guide gives what you need to place the block in the SoC, balance its clock, feed its
 power and time it. Every figure names the run that made it. The partition was built from an empty ``build/`` at
@@ -17,7 +24,8 @@ the 3c69a17 build below (``runs/closure.rst``). The code-row select ECO was appl
 run (``runs/eco-part.rst``), and the ECO partition's figures come from its ``bpmd_part_eco`` sign-off. Release 1.0
 (a324e25) rebuilt all three levels from an empty ``build/`` in one ``make signoff``, and its final DEF and netlists are
 byte for byte those of these builds (``runs/release-1.0.rst``), so every figure below is also the release's. The
-hand-off files of release 1.0 were written by ``make handoff`` in that run's clone.
+shipped top's figures come from its ``bpmd_top_eco`` sign-off and own checks on that build (``runs/top-eco.rst``),
+named the shipped-top run below.
 
 Hand-off views
 ==============
@@ -25,7 +33,10 @@ Hand-off views
 ``make handoff`` first brings the partition and the top up to date (``part-final``, ``part-views``, and ``top-final``
 on the routed partition's views), then writes the views of each level into ``build/handoff/<level>/``. It includes
 ``make handoff-eco``, which builds the ECO partition first (``eco-final``) and writes its views into
-``build/handoff/bpmd_part_eco/``. Every session runs on 4 threads and leaves its log in the level's ``logs/`` folder. A
+``build/handoff/bpmd_part_eco/``, and ``make handoff-top-eco``, which streams the shipped top (``top-eco-final``) and
+writes its views into ``build/handoff/bpmd_top_eco/``. The shipped top's LEF, netlist, parasitics and resolved SDC
+come from the top's own database and equal ``bpmd_top``'s but for the level's name; its GDS holds the ECO partition,
+and its timing models are written with the ECO partition's models of the same corner. Every session runs on 4 threads and leaves its log in the level's ``logs/`` folder. A
 level's files appear only when all of them have been written and none is empty. Otherwise the target fails and leaves
 what it wrote in ``build/handoff/<level>.partial/``.
 
@@ -84,6 +95,10 @@ models, the resolved functional SDCs give the sign-off's slacks to within 0.01 p
      - Setup at SS
      - Hold at FF
      - Run
+   * - ``bpmd_top_eco``
+     - +19.3 ps
+     - +5.1 ps
+     - shipped-top run, sign-off
    * - ``bpmd_top``
      - +19.3 ps
      - +5.1 ps
@@ -97,10 +112,14 @@ models, the resolved functional SDCs give the sign-off's slacks to within 0.01 p
      - +6.2 ps
      - ECO run, sign-off and readback
 
+The shipped top's slacks equal the frozen top's: its worst paths are the top's own, and the ECO partition's models
+differ from the frozen partition's only inside the partition.
+
 For flat timing you read both netlists, the top's SPEF, and the partition's SPEF under each of ``u_part0`` to
-``u_part7``, as ``scripts/flat_timing.tcl`` does. ``make check-flat-timing`` does this with the 643c414 partition
-and ``make check-eco-flat-timing`` with the ECO partition in all eight places. Both passed on the 3c69a17 top with no
-violating endpoint:
+``u_part7``, as ``scripts/flat_timing.tcl`` does. ``make check-flat-timing`` does this with the 643c414 partition,
+``make check-eco-flat-timing`` with the ECO partition in all eight places, and ``make check-top-eco-flat-timing`` with
+the shipped top's sign-off output and the ECO partition's. All passed on the 3c69a17 top with no violating endpoint,
+and the last two gave the same figures, since the shipped top's netlist and parasitics are the frozen top's:
 
 .. list-table::
    :header-rows: 1
@@ -209,8 +228,10 @@ of the mean, since the top's tree is padded so that they arrive with the top's r
      - 24.3 ps
      - ECO run, clock report
 
-The clock report is ``<level>_<corner>.clocks.txt`` of the hand-off, measured on the layouts of the runs named, and
-holds the TT figures too. The mean and skew of ``clk`` at SS are also the sign-off's at every level. The partition's
+The shipped top ``bpmd_top_eco`` has the frozen top's tree and layout, and its clock report and sign-off ``clocks``
+figures equal ``bpmd_top``'s above (shipped-top run): the top's mean arrival counts the top's own registers, and the
+ECO partitions' later edge is inside them. The clock report is ``<level>_<corner>.clocks.txt`` of the hand-off,
+measured on the layouts of the runs named, and holds the TT figures too. The mean and skew of ``clk`` at SS are also the sign-off's at every level. The partition's
 figures count from its own ``clk`` pin and are already part of the top's. The ECO partition keeps the frozen clock
 tree, which its sign-off compares (``frozen``, no change), but its registers see the edge 7.7 ps later at SS and
 3.8 ps later at FF than those of the 643c414 partition. The ECO's new and rerouted signal wires run beside the clock
@@ -221,7 +242,9 @@ At 3c69a17 the top's band port registers lie at most 24.6 ps from the mean at SS
 46.9 ps. The partition's port registers lie at most 18.1 ps from its mean at 643c414, and 18.9 ps in the ECO run
 (sign-off ``clocks``). The top's timing models give the clock pin's tree paths as 445.0 to 811.3 ps at SS and 273.6 to
 496.1 ps at FF (``min_clock_tree_path`` and ``max_clock_tree_path`` in ``bpmd_top_SS.lib`` and ``bpmd_top_FF.lib`` of
-the 3c69a17 layout).
+the 3c69a17 layout). The shipped top's models differ from these in the cell area (69,392.2 against 68,754.8 um2) and
+in the clock pin's minimum tree path, by under 0.2 ps (445.1 ps rising and 485.5 ps falling at SS, 273.7 and
+283.8 ps at FF); every other line is the same.
 
 Port budgets
 ============
@@ -550,6 +573,21 @@ shift, hold ``scan_en`` and every ``scan_in`` at 0.
      - Flops
      - Path
      - Run
+   * - shipped top 0 to 6
+     - ``clk``
+     - 1,840 each
+     - ``scan_in[i]``, ECO partition ``u_part<i>``, 499 top flops
+     - shipped-top run
+   * - shipped top 7
+     - ``clk``
+     - 1,841
+     - ``scan_in[7]``, ECO partition ``u_part7``, 500 top flops
+     - shipped-top run
+   * - shipped top 8
+     - ``reg_clk``
+     - 91
+     - ``scan_in[8]``, the top's ``reg_clk`` flops
+     - shipped-top run
    * - 0 to 6
      - ``clk``
      - 1,820 each
@@ -577,9 +615,11 @@ shift, hold ``scan_en`` and every ``scan_in`` at 0.
      - ECO run
 
 ``scripts/scan_shift`` shifted every chain through the routed netlists of the 643c414 partition and the 3c69a17 top
-(``make check-scan``), and through the ECO partition's netlist (``make check-eco``), which also found every scan flop in
-use on a chain. The top's chains have not been simulated with the ECO partition. Each of chains 0 to 7 runs through
-one whole partition and would then hold the 20 new flops as well.
+(``make check-scan``), through the ECO partition's netlist (``make check-eco``), which also found every scan flop in
+use on a chain, and through the shipped top, the top's netlist with the ECO partition's in all eight places (``make
+check-top-eco-scan``). There chains 0 to 7 each hold the ECO's 20 new flops beside the frozen ones, 14,812 of the
+14,844 scan flops lie on the chains, and the 32 off them are the four unused spare flops of each partition, which
+``eco/flow/chain_count.py`` counts out. The rows without "shipped top" are the frozen levels', for comparison.
 
 Power
 =====
@@ -603,15 +643,20 @@ activity of the benches' sustained streams.
      - ``+test=stream``
      - 64.6 mW
      - sign-off ``power``, ECO run
+   * - ``bpmd_top_eco``, with eight ECO partitions and the table SRAM
+     - ``test=workload``
+     - 542.8 mW
+     - sign-off ``power``, shipped-top run
    * - ``bpmd_top``, with eight partitions and the table SRAM
      - ``test=workload``
      - 538.5 mW
      - sign-off ``power``, 3c69a17
 
-The whole current enters on VDD and leaves on VSS, about 0.77 A at 0.7 V for 538.5 mW. The top's figure counts each
-partition at the 64.1 mW of the 643c414 partition, and the top with eight ECO partitions has not been measured. The
-SRAMs count only what their Liberty states and the 3.5 mW for each that sign-off is given, so these figures are
-estimates in that respect.
+The whole current enters on VDD and leaves on VSS, about 0.78 A at 0.7 V for the shipped top's 542.8 mW. Each top's
+figure counts each partition at its own run's power, 64.61 mW for the ECO partition and 64.1 mW for the 643c414 one.
+The top's own cells take 19.4 mW in both (6.3 mW sequential, 8.0 mW combinational, 5.1 mW clock), and the macros the
+rest, 523.4 mW with the ECO partitions and 519.1 mW with the frozen ones. The SRAMs count only what their Liberty states and the 3.5 mW for each that sign-off is given, so these
+figures are estimates in that respect.
 
 Bumps and static drop
 ---------------------
@@ -619,8 +664,9 @@ Bumps and static drop
 The top is fed from your micro-bumps: 16 um pads on a 40 um pitch for each rail, with VDD and VSS columns interleaved
 every 20 um. On this die that gives 78 VDD and 78 VSS pads in 13 rows, each over three 1.6 um M9 straps of its rail,
 except the westmost VDD column, whose pads cover one. ``flow/bpmd_top/bump_sources.tcl`` places the pads from the
-floorplan and lists them under ``[power]`` in ``signoff/bpmd_top.toml``, as ten feed points on each strap under a pad.
-Your bump map must put the pads there. The LEF gives the M9 straps as the VDD and VSS pins.
+floorplan and lists them under ``[power]`` in ``signoff/bpmd_top.common.toml``, which both top levels read, as ten feed
+points on each strap under a pad. Your bump map must put the pads there. The LEF gives the M9 straps as the VDD and VSS
+pins.
 
 The static drop limit of 3% is shared out as 0.5% in the partition and 2.5% in the top, since the two drops add. The
 partition's drop is measured with its M6 pins held ideal, and the top's with the bumps held ideal.
@@ -664,25 +710,40 @@ partition's drop is measured with its M6 pins held ideal, and the top's with the
      - 2.5%
      - 1.99%
      - sign-off ``ir``, 3c69a17
+   * - ``bpmd_top_eco``
+     - VDD
+     - 2.5%
+     - 1.98%
+     - sign-off ``ir``, shipped-top run
+   * - ``bpmd_top_eco``
+     - VSS
+     - 2.5%
+     - 2.00%
+     - sign-off ``ir``, shipped-top run
    * - both levels
      - worst
      - 3%
      - 2.419%
      - ``scripts/ir_sum``, 643c414 and 3c69a17
-   * - both levels, ECO partition
+   * - both levels, shipped
      - worst
      - 3%
-     - not measured
-     - the top's drop has not been run with the ECO partition
+     - 2.471%
+     - ``make check-top-eco-ir``: ECO run and shipped-top run
 
 Open items
 ==========
 
 * The figures above come from stage-by-stage builds, which release 1.0's single ``make signoff`` from an empty
   ``build/`` reproduced byte for byte in every final DEF and netlist (``runs/release-1.0.rst``).
-* The top has not been rebuilt with the ECO partition. Flat timing covers it in all eight places, and the top's
-  sign-off timing checks pass on the ECO partition's views (``make signoff-top-eco-views``), but the top's power,
-  static drop and scan chains with eight ECO partitions are not measured.
+* The shipped top is the frozen top's layout with the ECO partition's GDS and views; no top cell was moved or added,
+  and none was needed, since its sign-off timing passes with the frozen top's margins. Its sign-off, power, drop,
+  scan chains, reset run, floorplan and flat timing are measured above (``runs/top-eco.rst``).
+* The shipped top's sign-off takes twelve bench runs: three of the top bench's own runs are left out of it and run in
+  ``make bench-top-eco-rest`` instead, in ``make signoff`` and ``make ci`` (``runs/top-eco.rst``).
+* The ASAP7 DRC deck runs on a sample of windows in each sign-off, 36 of the partition's 132 and 281 of the top's
+  1,404. Further draws with other seeds are recorded in ``runs/top-eco.rst``; no window drawn so far has a marker
+  outside the rules that stock blocks break too.
 * The files, figures and readback above came from the hand-off scripts (``flow/handoff/write_level``) run directly
   on the final databases of the 643c414 partition, the 3c69a17 top and the ECO run. ``make handoff`` then ran in
   release 1.0's clone after its ``make signoff`` and wrote every file of the three levels in 9 minutes 40 seconds.

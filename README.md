@@ -110,8 +110,18 @@ is a step from f368ad0 on.
   top took about 75 minutes.
 - The top's clock insertion is about 776 ps at SS, since every top register is padded to the partitions' internal
   latency; the 5% derate on that insertion costs some 2,400 hold cells and buffers at the top.
-- The ECO's top-level bench runs (`code_rows`, `map_out`, `code_row_reset`) ran on the patched copy in the bench's
-  own runs and are not part of a sign-off run, since the top bench already has sign-off's maximum of 12 runs.
+- The shipped top's sign-off takes twelve of the top bench's fifteen runs, the ECO's three among them. The other
+  three (`handshake` and `together` with seed 2, `reset_write` with seed 6) run in the bench's own runs
+  (`make bench-top-eco-rest`, in `make signoff` and `make ci`) and count for neither its coverage nor its mutants.
+- The shipped top is the frozen top's layout: no top cell was moved for the ECO partition, and the top was not
+  rebuilt around it. That rests on the ECO abstract being byte for byte the frozen one, which `make top-eco-final`
+  checks. `[frozen]` compares the top's database with its own DEF, since the sign-off command refuses a start equal to
+  the database, so it confirms no more than their agreement (`runs/top-eco.rst`).
+- The RTL check's proof leaves 139 of the ECO partition's 4,697 compare points (bits of the rotator multipliers'
+  partial products) to random cycles, 2,000,000 of them. Equivalence of the final netlist with the synthesised one is
+  proved at every point.
+- The ASAP7 DRC deck runs on a sample of 10 um windows in each sign-off (36 of the partition's 132, 281 of the top's
+  1,404). Further draws of the two levels that ship cover more of them, not all (`runs/top-eco.rst`).
 - The benches hold the RTL's assertions off until the first reset has been held for its full length; before that the
   synchronous resets have not reached every register, and sign-off's gate simulation draws the power-up values.
 - The top's setup at SS is +19.3 ps (+48.9 ps at 227d2c8). Its worst path ends at a clock gate's enable in the input
@@ -137,7 +147,8 @@ is a step from f368ad0 on.
 | `flow/` | OpenROAD-flow-scripts settings and Tcl hooks of each level |
 | `scripts/` | own checks that the sign-off command does not make |
 | `eco/` | the code-row select ECO: RTL and bench patches, bench additions, the netlist change and its route |
-| `signoff/` | sign-off configuration of each level and of the ECO, locked limits, open items |
+| `designs/` | design files of the ECO partition and the shipped top, which name the patched copies under `build/eco` |
+| `signoff/` | sign-off configuration of each level (`bpmd_part`, `bpmd_top`, `bpmd_part_eco`, `bpmd_top_eco`), the top levels' shared settings, locked limits, open items |
 | `runs/` | run table, run records and layout pictures |
 
 ## Tools
@@ -153,18 +164,26 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the model test, the four-state reset run on the RTL, `signoff run --only
-lock,design,bench,coverage,mutants` at both levels, the partition flow through placement with its scan chains and
+lock,design,bench,coverage,mutants` at `bpmd_part`, `bpmd_top` and the shipped top `bpmd_top_eco` (on the patched
+copies of the RTL and bench), the three top bench runs that the shipped top's list of twelve leaves out
+(`make bench-top-eco-rest`, `scripts/bench_runs`), the partition flow through placement with its scan chains and
 `scripts/check_floorplan.tcl`, and `signoff run --early` on the placed partition and on the synthesized top.
 
-`make signoff` rebuilds every level from a clean checkout to GDS, the ECO included, runs `signoff run` on each, and
-then the own checks: scan shift, four-state reset run on the netlists, the routed partition's and the top's
-floorplans, the sum of the two levels' static drop, flat timing across both levels, the ECO netlist's scan chains and reset run, and flat timing with the
-ECO partition in all eight places. `make signoff SIGNOFF_RECORD=--record` also writes the sign-offs' figures to
+`make signoff` rebuilds every level from a clean checkout to GDS, the ECO and the shipped top included, runs
+`signoff run` on each, and then the own checks: scan shift, four-state reset run on the netlists, the routed
+partition's and the top's floorplans, the sum of the two levels' static drop, flat timing across both levels, the ECO
+netlist's scan chains and reset run, flat timing with the ECO partition in all eight places, and for the shipped top
+its nine chains, its reset run, its floorplan, its summed drop, its flat timing and the bench runs left out of its
+sign-off. `scripts/signoff_steps` runs the steps in five phases, with the steps that read different builds side by
+side (the top's flow beside the ECO's, the four sign-offs of the top levels and their checks beside each other); every
+step runs even after a miss, each writes its log to `build/signoff_steps/`, and the run ends with `signoff: every step
+passed` or the list of failed steps. `make signoff SIGNOFF_RECORD=--record` also writes the sign-offs' figures to
 `runs/signoff.csv`, to be committed after a change that moves them.
 
 `make handoff` writes, for each level, the GDS, LEF abstract, Liberty at SS, TT and FF (one corner a session, from an
-SDC without driving cells), netlist, SPEF at each corner and the SDC of each mode into `build/handoff/<level>/`;
-`make handoff-eco` does the same for the ECO partition. `doc/integration.rst` is the guide that goes with them.
+SDC without driving cells), netlist, SPEF at each corner and the SDC of each mode into `build/handoff/<level>/`, for
+`bpmd_part`, `bpmd_top`, the ECO partition `bpmd_part_eco` (`make handoff-eco`) and the shipped top `bpmd_top_eco`
+(`make handoff-top-eco`). `doc/integration.rst` is the guide that goes with them.
 
 After `make signoff` and `make handoff`, `make report-eco-timing` writes the ECO partition's timing against the
 frozen one (a report with no limit), and `make signoff-top-eco-views` runs the top's sign-off timing checks on the ECO
