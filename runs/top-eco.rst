@@ -151,11 +151,12 @@ Two checks compare netlists with each other and with the RTL:
   ``bpmd_part`` and ``bpmd_part_eco`` the proof leaves some bits of the rotator multipliers' partial products
   undecided: in release 1.0's run, 296 of 4,697 compare points (``ic_high``) rested on 20,000 random cycles. With
   the bar raised to 2,000,000 cycles in ``signoff/bpmd_part_eco.toml``, a trial of the check alone on the ECO
-  partition (on three loaded cores, 31 minutes) left 139 of 4,697 points (``ic_low``) to the random runs. At the top
-  levels the partition is a black box, and the proof is complete.
+  partition (on three loaded cores, 31 minutes) left 139 of 4,697 points (``ic_low``) to the random runs, and the
+  release 1.1 run left 296 (``ic_high``), as release 1.0's did. Which bits the proof leaves undecided thus varies
+  between runs. At the top levels the partition is a black box, and the proof is complete.
 
 So the ECO partition's final netlist is proved equal to its synthesised netlist, and equal to the patched RTL by proof
-at 4,558 of 4,697 compare points and by 2,000,000 random cycles at the other 139.
+at 4,401 of 4,697 compare points in the release run and by 2,000,000 random cycles at the other 296.
 
 DRC draws
 =========
@@ -208,6 +209,6 @@ Not run or open
   ``make bench-top-eco-rest``.
 - ``[frozen]`` confirms only that the top's database and its DEF agree; the layout is the top's own.
 - DRC has seen about 55% of the ECO partition's windows and 39% of the top's; the rest have not been checked.
-- The RTL check leaves 139 compare points of the ECO partition to random cycles.
+- The RTL check leaves 296 compare points of the ECO partition (139 in a trial) to random cycles.
 - No top-level repair was needed or made, so there is no count of moved or added cells beyond sign-off's zeros.
 - The shipped top's power with a workload other than ``test=workload`` was not measured, nor the current of each bump.

@@ -1,13 +1,14 @@
 #!/usr/bin/env python3
-"""List the DRC windows that sign-off runs covered, and how many distinct windows they cover together.
+"""List the DRC windows that sign-off runs covered, and about how many distinct windows they cover together.
 
 Reads the window GDS files that the sign-off command's drc check leaves in OUT/drc (window*.gds, one clip of the
-layout each) and the check's verdict in OUT/report.json, for each sign-off output folder given. Prints one line per
-run with its verdict and window count, the lower-left corner of each window on the 10 um grid, and the union over all
-runs. A window is named by its column and row, counted from the die's lower left on the deck's grid (the die cut into
-columns and rows of at most 10 um); its place is the middle of the span of the clip's shapes of at most 2 um, with the
-outer 2% of them on each side left out, since a clip keeps whole shapes that cross its edge. It fails on a folder
-without windows or without a drc verdict, on a clip with no such shape, and on two clips of one run in one window. Run it with a Python that has the klayout
+layout each) and the check's status in OUT/report.json, for each sign-off output folder given. A clip keeps whole
+every shape that reaches into the window and a margin round it, and a tap cell, so the window is estimated: its
+middle is taken as the middle of the span of the clip's shapes of at most 2 um, with the outer 2% on each side left
+out. The script prints one line per run with its status and window count and each window's estimated middle in um,
+then the number of distinct windows over all runs, where two middles within half a window of each other count as one
+window. A run whose own clips come that close is named, since its estimate is then in doubt. It fails on a folder
+without windows or without a drc status, and on a clip with no such shape. Run it with a Python that has the klayout
 module ($PYTHON_EXE on this machine).
 """
 
@@ -34,7 +35,7 @@ parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
 parser.add_argument("out", nargs="+", help="sign-off output folder of a run that included drc")
 arguments = parser.parse_args()
 
-union = set()
+union = []
 for out in arguments.out:
     try:
         report = json.load(open(os.path.join(out, "report.json")))
@@ -69,13 +70,18 @@ for out in arguments.out:
         ys.sort()
         x = (xs[len(xs) // 50] + xs[-1 - len(xs) // 50]) / 2
         y = (ys[len(ys) // 50] + ys[-1 - len(ys) // 50]) / 2
-        windows.append((int((x - die.left) / (die.width() / columns)), int((y - die.bottom) / (die.height() / rows))))
+        windows.append((x, y))
     if not windows:
         fail(f"no window GDS in {out}/drc")
-    if len(set(windows)) != len(windows):
-        fail(f"two clips of {out} fall in one window")
-    union |= set(windows)
-    print(f"drc_windows: {out}: drc {verdict}, {len(windows)} windows of a {columns} x {rows} grid; "
-          f"{'; '.join(notes)}")
-    print("  windows (column,row): " + " ".join(f"{x},{y}" for x, y in sorted(windows)))
-print(f"drc_windows: {len(union)} distinct windows over {len(arguments.out)} runs")
+    width = die.width() / columns
+    height = die.height() / rows
+    close = sum(1 for i, a in enumerate(windows) for b in windows[i + 1:]
+                if abs(a[0] - b[0]) < width / 2 and abs(a[1] - b[1]) < height / 2)
+    for point in windows:
+        if not any(abs(point[0] - other[0]) < width / 2 and abs(point[1] - other[1]) < height / 2 for other in union):
+            union.append(point)
+    print(f"drc_windows: {out}: drc {verdict}, {len(windows)} windows of {columns} x {rows} "
+          f"({width:.2f} x {height:.2f} um); {'; '.join(notes)}"
+          + (f"; {close} pairs of its clips lie within half a window of each other" if close else ""))
+    print("  middles (um): " + " ".join(f"{x:.1f},{y:.1f}" for x, y in sorted(windows)))
+print(f"drc_windows: about {len(union)} distinct windows over {len(arguments.out)} runs")

@@ -117,9 +117,9 @@ is a step from f368ad0 on.
   rebuilt around it. That rests on the ECO abstract being byte for byte the frozen one, which `make top-eco-final`
   checks. `[frozen]` compares the top's database with its own DEF, since the sign-off command refuses a start equal to
   the database, so it confirms no more than their agreement (`runs/top-eco.rst`).
-- The RTL check's proof leaves 139 of the ECO partition's 4,697 compare points (bits of the rotator multipliers'
-  partial products) to random cycles, 2,000,000 of them. Equivalence of the final netlist with the synthesised one is
-  proved at every point.
+- The RTL check's proof leaves 296 of the ECO partition's 4,697 compare points (bits of the rotator multipliers'
+  partial products) to random cycles in the release run, 2,000,000 of them; a trial of the check alone left 139.
+  Equivalence of the final netlist with the synthesised one is proved at every point.
 - The ASAP7 DRC deck runs on a sample of 10 um windows in each sign-off (36 of the partition's 132, 281 of the top's
   1,404). Further draws of the two levels that ship cover more of them, not all (`runs/top-eco.rst`).
 - The benches hold the RTL's assertions off until the first reset has been held for its full length; before that the
