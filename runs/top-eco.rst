@@ -175,10 +175,11 @@ level                draw                       windows    result    markers in 
                                                 1,404
 ``bpmd_top_eco``     seed 1                     281        pass      403,306
 ``bpmd_top_eco``     seed 2                     281        pass      404,650
+``bpmd_top_eco``     seed 3                     281        pass      403,787
 ===================  =========================  =========  ========  =====================================
 
-``drc_windows: about 73 distinct windows over 10 runs`` for the ECO partition, and ``about 554 distinct windows over
-3 runs`` for the shipped top: 55% and 39% of the dies. No drawn window had a marker outside the rules that stock
+``drc_windows: about 73 distinct windows over 10 runs`` for the ECO partition, and ``about 638 distinct windows over
+4 runs`` for the shipped top: 55% and 45% of the dies. No drawn window had a marker outside the rules that stock
 blocks break too (``drc_violations`` 0 in every run). The draws favour dense windows, so the partition's rows of
 logic and SRAM pins were drawn many times and its SRAM interiors seldom; the top's draw is spread over its partitions,
 spine and bands. The script printed each window's middle; those lists are not kept here. The estimate of
@@ -208,7 +209,7 @@ Not run or open
 - The three bench runs left out of sign-off count for neither its coverage nor its mutants; they pass in
   ``make bench-top-eco-rest``.
 - ``[frozen]`` confirms only that the top's database and its DEF agree; the layout is the top's own.
-- DRC has seen about 55% of the ECO partition's windows and 39% of the top's; the rest have not been checked.
+- DRC has seen about 55% of the ECO partition's windows and 45% of the top's; the rest have not been checked.
 - The RTL check leaves 296 compare points of the ECO partition (139 in a trial) to random cycles.
 - No top-level repair was needed or made, so there is no count of moved or added cells beyond sign-off's zeros.
 - The shipped top's power with a workload other than ``test=workload`` was not measured, nor the current of each bump.
