@@ -735,7 +735,8 @@ Open items
 ==========
 
 * The figures above come from stage-by-stage builds, which release 1.0's single ``make signoff`` from an empty
-  ``build/`` reproduced byte for byte in every final DEF and netlist (``runs/release-1.0.rst``).
+  ``build/`` reproduced byte for byte in every final DEF and netlist (``runs/release-1.0.rst``), and release 1.1's
+  (a586885) again, with the shipped top signed off in the same run (``runs/release-1.1.rst``).
 * The shipped top is the frozen top's layout with the ECO partition's GDS and views; no top cell was moved or added,
   and none was needed, since its sign-off timing passes with the frozen top's margins. Its sign-off, power, drop,
   scan chains, reset run, floorplan and flat timing are measured above (``runs/top-eco.rst``).

@@ -340,8 +340,39 @@ named in the last column.
      - 0
      - 2,763
      - ``release-1.0.rst``, ``eco-part.rst``
+   * - ``bpmd_top_eco``
+     - feadf88, the shipped top: the top's layout with the ECO partition's GDS and views, on release 1.0's build
+     - GDS, every check passed but ``record`` (no row yet)
+     - +19.3
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 2,925
+     - ``top-eco.rst``
+   * - ``bpmd_part``, ``bpmd_top``, ``bpmd_part_eco``
+     - a586885, release 1.1: one ``make signoff`` from an empty ``build/``
+     - GDS, SIGNOFF PASS (27, 28 and 28 checks)
+     - as release 1.0
+     - 0
+     - as release 1.0
+     - 0
+     - 0
+     - as release 1.0
+     - ``release-1.1.rst``
+   * - ``bpmd_top_eco``
+     - a586885, release 1.1, same run
+     - GDS, SIGNOFF PASS (29 checks)
+     - +19.3
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 2,925
+     - ``release-1.1.rst``, ``top-eco.rst``
 
-The three release rows reproduce the rows above them byte for byte in the final DEF and netlist.
+The three release 1.0 rows reproduce the rows above them byte for byte in the final DEF and netlist, and release 1.1
+reproduces release 1.0's in the same way.
 
 Every top row from the stitched scan chains onward, except the routed-view rows, rests on partition views estimated
 from the placed partition, so its figures are estimates. The GDS row's figures come from the kit's extraction in the final report.

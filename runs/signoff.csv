@@ -40,3 +40,18 @@ bpmd_top,setup_slack_ns,0.019338
 bpmd_top,synth_cells,9322
 bpmd_top,timed_endpoints,19617
 bpmd_top,wire_length_um,521751
+bpmd_top_eco,bench_latency_cycles,18
+bpmd_top_eco,bench_mcells_per_s,266.667
+bpmd_top_eco,cell_area_um2,2925.39
+bpmd_top_eco,core_area_um2,136404
+bpmd_top_eco,die_area_um2,139185
+bpmd_top_eco,excepted_endpoints,352
+bpmd_top_eco,exceptions,17
+bpmd_top_eco,hold_slack_ns,0.005057
+bpmd_top_eco,max_delays_ns,14.9375
+bpmd_top_eco,period_ns,0.9375
+bpmd_top_eco,power_mw,542.753
+bpmd_top_eco,setup_slack_ns,0.019338
+bpmd_top_eco,synth_cells,9322
+bpmd_top_eco,timed_endpoints,19617
+bpmd_top_eco,wire_length_um,521751

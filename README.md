@@ -15,23 +15,27 @@ Makefile rule for `runs/bpmd_part_routed_small.png`.
 
 ## Status
 
-Release 1.0 is commit a324e25. One `make signoff SIGNOFF_RECORD=--record` from an empty `build/` in a clean clone of
-that commit built every level from the RTL to GDS, the ECO included, signed each off and ran the own checks, and ended
-with `signoff: every step passed` (`runs/release-1.0.rst`):
+Release 1.1 is commit a586885, and the figures below come from its run (`runs/release-1.1.rst`). It adds the shipped
+top `bpmd_top_eco`: the top as taped out, with the code-row select partition in all eight places. One
+`make signoff SIGNOFF_RECORD=--record` from an empty `build/` in a clean clone of that commit built every level from
+the RTL to GDS, signed each off and ran the own checks, and ended with `signoff: every step passed`:
 
 - `bpmd_part`: `SIGNOFF PASS bpmd_part: 27 passed`.
 - `bpmd_top`: `SIGNOFF PASS bpmd_top: 28 passed`, on the partition above.
 - `bpmd_part_eco`, the code-row select ECO on that partition: `SIGNOFF PASS bpmd_part_eco: 28 passed`, with 56 of
-  21,560 start cells moved or removed (0.26%, limit 3%) and equivalence to the patched RTL (`runs/eco-part.rst`).
-- Own checks: scan shift through every chain of all three levels, the four-state reset run on the RTL and on the
-  routed netlists of the partition, the top and the ECO partition, the top's floorplan (SLVT 3.6%), the summed static
-  drop (2.419% against 3%), flat timing across both levels in both modes at SS and FF, and the same with the ECO
-  partition in all eight places: all pass.
+  21,560 start cells moved or removed (0.26%, limit 3%) (`runs/eco-part.rst`).
+- `bpmd_top_eco`, the shipped top: `SIGNOFF PASS bpmd_top_eco: 29 passed`, with the ECO's three top bench runs
+  among its twelve, the ECO partition's own sign-off read by `levels`, and no top cell moved (`runs/top-eco.rst`).
+- Own checks: scan shift through every chain of all four levels (the shipped top's nine with the ECO partition's
+  20 new flops in each of chains 0 to 7), the four-state reset run on the RTL and on the routed netlists of every
+  level, the routed partition's and the top's floorplans, the summed static drop (2.419% frozen, 2.471% shipped,
+  against 3%), flat timing across both levels in both modes at SS and FF with the frozen partition, with the ECO
+  partition and on the shipped top's sign-off output, and the three top bench runs left out of the shipped top's
+  sign-off: all pass.
 
-A repeat of the same run in a second clean clone, beside it, gave the same result, and the final DEF and netlist of
-every level are byte for byte those of the earlier stage-by-stage build that `runs/closure.rst` and
-`runs/eco-part.rst` record, so their figures and pictures are the release's. The `--record` run left
-`runs/signoff.csv` unchanged.
+The final DEF and netlist of the partition, the top and the ECO partition are byte for byte those of release 1.0's
+run, and their GDS files differ only in time stamps, so the frozen levels' figures are release 1.0's. `lock` passed at
+all four levels in the project's own checkout (`signoff run --only lock`); a clone outside it has no lock folder.
 
 Open: `signoff/pending` is empty, and no sign-off check or own check fails. What is weak or not checked is listed under
 Known weaknesses.
@@ -41,8 +45,9 @@ freeze). The ECO's RTL change is `eco/rtl.patch`, applied to a copy under `build
 
 ## Targets and results
 
-Figures are from the sign-offs and own checks of release 1.0's run at a324e25 (`runs/signoff.csv`,
-`runs/release-1.0.rst`), unless the run column says otherwise.
+Figures are from the sign-offs and own checks of release 1.1's run at a586885 (`runs/signoff.csv`,
+`runs/release-1.1.rst`), unless the run column says otherwise. The shipped top is `bpmd_top_eco`; the frozen top's
+figures stand beside it.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -50,55 +55,51 @@ Figures are from the sign-offs and own checks of release 1.0's run at a324e25 (`
 | latency, cell issue to last virtual channel | at most 23 cycles | 18 cycles, every partition | top bench, `+test=workload` |
 | partition size | about 24,000 cells | 21,174 cells synthesized (`TWIDDLE_BITS` = 12) | partition sign-off |
 | top size | about 12,000 cells | 9,322 cells synthesized, partitions excluded | top sign-off |
-| clk setup at SS, routed, 5% OCV | no violation | partition +19.0 ps; top +19.3 ps; ECO partition +19.0 ps | sign-off `slack` |
-| clk hold, routed | no violation at SS or FF | partition +24.6 ps (SS), +7.9 ps (FF); top +7.2 ps (SS), +5.1 ps (FF); ECO +6.2 ps (FF) | sign-off `slack` |
+| clk setup at SS, routed, 5% OCV | no violation | partition +19.0 ps; top +19.3 ps; ECO partition +19.0 ps; shipped top +19.3 ps | sign-off `slack` |
+| clk hold, routed | no violation at SS or FF | partition +24.6 ps (SS), +7.9 ps (FF); top and shipped top +7.2 ps (SS), +5.1 ps (FF); ECO +6.2 ps (FF) | sign-off `slack` |
 | SRAM clock lead at FF | at least 70 ps | 73.5 ps | partition final report, `runs/partition-route.rst` (c573b1c) |
 | partition port skew | 5% of the period (46.9 ps) | 18.1 ps | partition sign-off `clocks` |
-| top port skew at SS | 46.9 ps | 24.6 ps | top sign-off `clocks` |
-| clock-pin slew at TT | 60 ps | partition 26.8 ps; top 53.6 ps | sign-off `clocks` |
-| top clock insertion and skew at SS | given to integration | 776 ps, 84.7 ps skew | top sign-off `clocks` |
-| utilization of the routed partition | 53% within 2 points | 53.1% | `scripts/check_floorplan.tcl` on the routed partition, run on its own after the release run |
+| top port skew at SS | 46.9 ps | 24.6 ps, frozen and shipped | top sign-offs `clocks` |
+| clock-pin slew at TT | 60 ps | partition 26.8 ps; top and shipped top 53.6 ps | sign-off `clocks` |
+| top clock insertion and skew at SS | given to integration | 776 ps, 84.7 ps skew, frozen and shipped | top sign-offs `clocks` |
+| utilization of the routed partition | 53% within 2 points | 53.1% | `scripts/check_floorplan.tcl` on the routed partition (`make check-part-floorplan`) |
 | partition outline | at most 12,194 um2 | 12,193.5 um2 | partition sign-off `goals` |
 | SLVT share | at most 35% at each level | partition 28.0%, ECO 28.8%, top 3.6% | `scripts/check_floorplan.tcl`, ECO run record, `scripts/check_top_floorplan.tcl` |
-| static IR drop | 0.5% partition, 2.5% top, 3% summed | partition 0.432%; ECO 0.468%; top 1.99%; summed 2.419% | sign-off `ir`, `scripts/ir_sum` |
-| power, streaming workload | reported | partition 64.1 mW; ECO 64.6 mW; top 538.5 mW with eight partitions | sign-off `power` |
-| DRC and LVS | clean | clean at all three levels | sign-off `drc`, `lvs` |
+| static IR drop | 0.5% partition, 2.5% top, 3% summed | partition 0.432%; ECO 0.468%; top 1.99%; shipped top 2.00%; summed 2.419%, shipped 2.471% | sign-off `ir`, `scripts/ir_sum` |
+| power, streaming workload | reported | partition 64.1 mW; ECO 64.6 mW; top 538.5 mW with eight partitions; shipped top 542.8 mW with eight ECO partitions | sign-off `power` |
+| DRC | no marker | none outside the rules that stock blocks break, in every window drawn: the deck runs on a sample of 10 um windows (36 of the partition's 132, 281 of a top's 1,404 a run); ten draws of the ECO partition cover about 73 windows and four of the shipped top about 638 | sign-off `drc`, `--seed` draws (`runs/top-eco.rst`) |
+| LVS | clean | clean at all four levels | sign-off `lvs` |
 | slew and capacitance | Liberty and SDC limits | all levels pass | sign-off `electrical` |
 | coverage (lines, branches) | 90% at each level | 100%, 100% at each level | sign-off `coverage` |
-| mutants caught (all, control) | 85%, 70% | partition 96.7%, 90%; top 86.7%, 95% | sign-off `mutants` |
+| mutants caught (all, control) | 85%, 70% | partition 96.7%, 90%; top 86.7%, 95%; shipped top 86.7%, 95% | sign-off `mutants` |
 | ECO cell movement | at most 3% of the partition's cells | 0.26% (18 moved, 38 removed) | ECO sign-off `goals` |
-| ECO equivalence | to the patched RTL | proved | ECO sign-off `equiv`, `rtl` |
-| scan shift through every chain | every chain | partition 4 chains (330, 330, 330, 331), top 9 chains (8 of 1,820 or 1,821 on `clk`, 91 on `reg_clk`), ECO partition 4 chains (330, 349, 331, 331) holding all 1,341 scan flops: all pass | `scripts/scan_shift`, `make check-eco` |
-| four-state reset run | no control output unknown | RTL of both levels, routed netlists of the partition, the top and the ECO partition: all pass | `scripts/reset_xcheck` |
+| ECO equivalence | final netlist to the synthesised one and to the patched RTL | `equiv`: proved at every register; `rtl`: proved at 4,401 of 4,697 compare points, the other 296 (multiplier partial-product bits) over 2,000,000 random cycles | ECO sign-off `equiv`, `rtl` |
+| scan shift through every chain | every chain | partition 4 chains (330, 330, 330, 331), top 9 chains (8 of 1,820 or 1,821 on `clk`, 91 on `reg_clk`), ECO partition 4 chains (330, 349, 331, 331) holding all 1,341 scan flops, shipped top 9 chains (8 of 1,840 or 1,841, 91) holding all 14,812 scan flops in use: all pass | `scripts/scan_shift`, `make check-eco`, `make check-top-eco-scan` |
+| four-state reset run | no control output unknown | RTL of both levels, routed netlists of the partition, the top, the ECO partition and the shipped top: all pass | `scripts/reset_xcheck` |
 | flat timing, both levels, extracted | no violation | setup +19.0 ps (func, SS), +5715 ps (shift, SS); hold +5.1 ps (func, FF), +7.3 ps (shift, FF); all pass | `scripts/flat_timing.tcl` |
-| flat timing with the ECO partition | no violation | setup +19.0 ps (func, SS); hold +5.1 ps (func, FF), +6.2 ps (shift, FF); all pass | `make check-eco-flat-timing` |
+| flat timing with the ECO partition | no violation | setup +19.0 ps (func, SS); hold +5.1 ps (func, FF), +6.2 ps (shift, FF); all pass, from the frozen and from the shipped top's sign-off output | `make check-eco-flat-timing`, `make check-top-eco-flat-timing` |
 
 Figures that rest on the SRAMs' typical-only Liberty carry its 10% derate and are estimates in that respect.
 
 ## Release
 
-Release 1.0 is commit a324e25 (tag `release-1.0`), and the figures above come from its run
-(`runs/release-1.0.rst`). The commits after it add the release's records, the ECO report and picture targets and the
-partition's floorplan step; they change no flow stage's inputs (in the repeat's clone, checked out at 8d59667, no stage
-key changed, so `make signoff` there rebuilds nothing).
+Release 1.1 is commit a586885 (tag `release-1.1`), and the figures above come from its run
+(`runs/release-1.1.rst`). The commits after it add the release's records and `scripts/drc_windows.py`'s final form,
+and change no flow stage's inputs.
 
+- `make signoff SIGNOFF_RECORD=--record` from an empty `build/` in a clean clone of a586885: `signoff: every step
+  passed` in 3 hours 40 minutes (`real 220m3.175s`), with `SIGNOFF PASS` at `bpmd_part` (27 checks), `bpmd_top`
+  (28), `bpmd_part_eco` (28) and `bpmd_top_eco` (29) and every own check, the routed partition's floorplan check among
+  them. Its `--record` added the rows of `bpmd_top_eco` to `runs/signoff.csv` and left every other row unchanged.
+- `make handoff` in the same clone, after the run, wrote the views of all four levels in 9 minutes 14 seconds (the
+  ECO partition's were already written by the run's phase 3), with no flow stage rebuilt.
+- CI (`.ci/run` with an empty `HOME`) on a clean clone of a586885: `ci: 10 passed, 0 failed` in 22 minutes
+  24 seconds, beside the release run's top flow.
+- Further DRC draws of the two levels that ship passed: nine seeds of the ECO partition and three of the shipped top
+  (`runs/top-eco.rst`).
 
-- `make signoff SIGNOFF_RECORD=--record` from an empty `build/` in a clean clone of a324e25: `signoff: every step
-  passed`, with `SIGNOFF PASS` at `bpmd_part` (27 checks), `bpmd_top` (28) and `bpmd_part_eco` (28) and every own
-  check. The `--record` left `runs/signoff.csv` unchanged. The lock was compared in the project's own checkout
-  (`signoff run --only lock` passed at all three levels); in a clone outside it `lock` is not applicable.
-- `make handoff` in the same clone, after the run, wrote every hand-off file of `bpmd_part`, `bpmd_top` and the ECO
-  partition in 9 minutes 40 seconds, with no flow stage rebuilt.
-- CI (`.ci/run` with an empty `HOME`) on a clean clone of a324e25: `ci: 8 passed, 0 failed` in 13 minutes 14 seconds,
-  beside the release run's ECO step; on a clean clone of d2529c8, with the release records, in 11 minutes 13 seconds
-  with the machine otherwise idle.
-- The top's own sign-off was rerun on the ECO partition's views (`make signoff-top-eco-views`, timing checks only,
-  the top's layout as built): all 8 timing checks passed, with setup +19.3 ps at SS and hold +5.1 ps at FF, the
-  figures of the frozen views, since the top's worst paths are its own.
-
-The routed partition's floorplan check (`scripts/check_floorplan.tcl`) was not a step of `make signoff` at a324e25.
-It passed on the release layout when run on its own (utilization 53.1%, SLVT 28.0%, 4 chains of 330 to 331 flops), and
-is a step from f368ad0 on.
+Release 1.0 was commit a324e25 (tag `release-1.0`, `runs/release-1.0.rst`): the frozen partition, the frozen top and
+the ECO partition, each signed off, with the shipped top not yet a level.
 
 ## Known weaknesses
 
@@ -175,7 +176,7 @@ partition's and the top's floorplans, the sum of the two levels' static drop, fl
 netlist's scan chains and reset run, flat timing with the ECO partition in all eight places, and for the shipped top
 its nine chains, its reset run, its floorplan, its summed drop, its flat timing and the bench runs left out of its
 sign-off. `scripts/signoff_steps` runs the steps in five phases, with the steps that read different builds side by
-side (the top's flow beside the ECO's, the four sign-offs of the top levels and their checks beside each other); every
+side (the top's flow beside the ECO's, the sign-offs of both top levels and their checks beside each other); every
 step runs even after a miss, each writes its log to `build/signoff_steps/`, and the run ends with `signoff: every step
 passed` or the list of failed steps. `make signoff SIGNOFF_RECORD=--record` also writes the sign-offs' figures to
 `runs/signoff.csv`, to be committed after a change that moves them.
