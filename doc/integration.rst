@@ -158,7 +158,8 @@ Clocks
 shift mode the tester drives both pins at 10 ns. Every port budget of the top counts from the mean clock arrival at
 the top's own registers. Your registers that drive ``fft_`` and capture ``ang_`` should therefore see the edge when the
 top's registers do, the mean arrival after the edge at the top's ``clk`` pin. The partitions' registers are left out
-of the mean, since the top's tree is padded so that they arrive with the top's registers.
+of the mean, since the top's tree is padded so that they arrive with the top's registers. You can stop ``reg_clk`` while
+no request is pending and neither reset is low.
 
 .. list-table::
    :header-rows: 1
@@ -565,7 +566,7 @@ value and refusal, and the tables below are only the map.
    * - 0x0003
      - BEAT_COUNT
      - RO
-     - beats taken since the last accepted enable
+     - beats written since the last accepted enable, those of a bin that a disable discards included
    * - 0x0100 - 0x01FF
      - TABLE
      - RW

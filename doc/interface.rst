@@ -35,8 +35,8 @@ port                dir    width  function
 Output data while invalid
 -------------------------
 
-``ang_data`` holds the data of the last valid beat while ``ang_valid`` is low. After ``rst_n`` it is undefined until the
-first valid beat. ``reg_rdata`` is zero in every cycle without ``reg_ack``, and in the ``reg_ack`` cycle of a write.
+``ang_data`` holds the data of the last valid beat while ``ang_valid`` is low. From the fall of ``rst_n`` until the first
+valid beat after it, ``ang_data`` is undefined. ``reg_rdata`` is zero in every cycle without ``reg_ack``, and in the ``reg_ack`` cycle of a write.
 
 Input and output beats
 ----------------------
@@ -48,7 +48,8 @@ when the input is continuous.
 
 ``ang_data`` has no cell marker. The angle engine counts beats from the first beat after an enable. A ``rst_n`` in the
 middle of a cell can cut the cell short, so the angle engine must clear its beat count after every ``rst_n`` and before
-the next enable. A disable never cuts a cell or a range bin short.
+the next enable. A disable never cuts a cell or a range bin short. After the ``rst_n`` pin falls, ``ang_`` gives at most
+three more beats, each correct, and ``ang_valid`` then stays low.
 
 Register map
 ============
@@ -63,7 +64,8 @@ address          name          access  reset       function
 0x0001           STATUS        RO      0           bit 0 ``BUSY``, bit 1 ``ENABLED``
 0x0002           ERROR         RW1C    0           bit 0 ``ENABLE_REFUSED``, bit 1 ``TABLE_REFUSED``, bit 2
                                                    ``LINK_REFUSED``; write 1 to clear a bit
-0x0003           BEAT_COUNT    RO      0           beats taken since the last accepted enable, 32 bits, wraps
+0x0003           BEAT_COUNT    RO      0           beats written since the last accepted enable, those of a bin that
+                                                   a disable discards included, 32 bits, wraps
 0x0100 - 0x01FF  TABLE         RW      kept        phase table word i at 0x0100 + i: ``{s_i, c_i}``, 16 bits each
 0x0200 - 0x03FF  LINK          RW      see below   partition p = address bits 8:6, link register a = bits 5:0,
                                                    data in bits 15:0
@@ -74,8 +76,8 @@ CONTROL
 
 A write of ``ENABLE`` = 1 in state IDLE enables decoding, clears ``BEAT_COUNT`` and starts the write counters at range
 bin 0. A write of ``ENABLE`` = 1 while ``BUSY`` is 1 is refused: nothing changes and ``ENABLE_REFUSED`` is set. A write of
-``ENABLE`` = 0 is always accepted. In CAPTURE it stops capture at once and the decoder drains. A beat that is already in
-the input register when the disable takes effect is dropped with the rest of its bin. Writing 0 while already disabled
+``ENABLE`` = 0 is always accepted. In CAPTURE it stops capture at once and the decoder drains. A disable carried out in
+cycle s takes the beats presented at ``fft_`` up to cycle s-1 and drops those from cycle s on. Writing 0 while already disabled
 changes nothing. The enable or disable has taken effect when ``reg_ack`` is given. ``ENABLE`` and ``ENABLED`` read 1 only
 in CAPTURE, so they read 0 while the decoder drains with ``BUSY`` at 1.
 
@@ -92,8 +94,8 @@ LINK
 A write to the window sends a link write frame to partition p with register a and ``reg_wdata[15:0]``. A read sends a
 read frame and returns the partition's 16-bit answer in ``reg_rdata[15:0]``. A link write while ``BUSY`` is 1 is refused:
 no frame is sent and ``LINK_REFUSED`` is set. Link reads are allowed while busy. Each access is acknowledged when its
-frame has been sent (write) or its answer received (read). From request to acknowledge a link write takes about 51
-``clk`` cycles and a read about 73. The master has no time-out, since every partition answers every read.
+frame has been sent (write) or its answer received (read). From the first cycle of ``reg_req`` to the cycle of
+``reg_ack``, a link write takes 10 or 11 ``reg_clk`` cycles and a read 16. The master has no time-out, since every partition answers every read.
 
 Requests that meet
 ------------------
@@ -109,10 +111,12 @@ disable while a bin is read            the bin and any complete bin are read out
 two requests                           impossible: one request at a time, the next from the cycle after ``reg_ack``
 request while either side in reset     not taken; taken once both sides have left reset, if still held
 request pending at a reset             not acknowledged, unless its acknowledge was already crossing back; then it is
-                                       given with correct data within three ``reg_clk`` cycles of the reset pin. A
-                                       request that was not acknowledged is carried out after both sides leave reset,
-                                       if still held, so its effect can repeat (a second enable is refused, a link
-                                       write frame is sent again)
+                                       given with correct data: it rises at one of the first three rising ``reg_clk``
+                                       edges after the reset pin falls. A request that was not acknowledged is carried
+                                       out after both sides leave reset, if still held, so its effect can repeat (a
+                                       second enable is refused, a link write frame is sent again). A request sampled
+                                       at one of the first three rising ``reg_clk`` edges after a reset pin falls can
+                                       still be taken, and is then a request pending at that reset
 ``reg_rst_n`` during a link access     the frame finishes, the result is dropped, no ``reg_ack``
 ``rst_n`` during a link access         frame and partitions reset together; no ``reg_ack``; request carried out
                                        again after reset if still held
@@ -241,7 +245,8 @@ port                dir    width  function
 ``scan_out``        out    4      scan chain outputs
 ==================  =====  =====  ================================================================================
 
-``vc_data`` holds the last valid beat while ``vc_valid`` is low, and is undefined after reset until the first valid beat.
+``vc_data`` holds the last valid beat while ``vc_valid`` is low. From the fall of ``rst_n`` until the first valid beat
+after it, ``vc_data`` is undefined.
 
 The partition expects the four slot reads of a cell in order, slot 0 first, each with its ``ph_`` word exactly two
 cycles later. The top issues them in consecutive cycles, and gaps between them are allowed. A read and a write of the

@@ -209,12 +209,12 @@ DRAIN      After a disable in CAPTURE. Capture has stopped and a partly written 
 An enable is accepted only in IDLE. The write counters start at the first ``fft_valid`` after the enable has taken
 effect, and that beat is range bin 0, slot 0, bin 0, written to buffer 0. The enable takes effect before its ``reg_ack``,
 so software enables only while the FFT is stopped and starts the FFT after the acknowledge. A status register counts
-the beats taken since the enable. A disable is always accepted and takes effect at once, so the output never carries
+the beats written since the enable. A disable is always accepted and takes effect at once, so the output never carries
 part of a bin.
 
 While ``BUSY`` is 1, an enable, every phase-table access and every link write are refused, each with its own sticky
 error bit, because the phase generator owns the table's single port and a configuration change must not split the
-channels of one cell. Link reads are allowed while busy.
+channels of one cell. Link reads are allowed while busy. ``BUSY`` is 0 from the cycle after the last output beat.
 
 Clocks, modes and resets
 ========================
@@ -278,7 +278,9 @@ A request holds ``reg_req``, ``reg_we``, ``reg_addr`` and ``reg_wdata`` until a 
 ``reg_rdata`` for a read. A new request is taken only from the cycle after ``reg_ack``. The reg_clk side captures the
 request and flips a request toggle. The clk side synchronizes the toggle, carries out the access with the captured
 address and data, which have been stable for two cycles, and flips an acknowledge toggle with the read data held.
-The reg_clk side synchronizes the acknowledge toggle and gives ``reg_ack`` with the held read data.
+The reg_clk side synchronizes the acknowledge toggle and gives ``reg_ack`` with the held read data. The clk side carries out
+an access in one ``clk`` cycle, 2 to 4 cycles after the ``reg_clk`` edge that takes the request, and ``BUSY`` in that cycle
+decides a refusal.
 
 Register link
 -------------
