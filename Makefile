@@ -10,6 +10,14 @@ SIGNOFF_JOBS ?= 8
 # SIGNOFF_RECORD=--record makes the level sign-offs of 'make signoff' write their figures to runs/signoff.csv
 SIGNOFF_RECORD ?=
 
+# Twiddle width W of both levels, 12 to 16 (specification, Phase index and table)
+# The one setting reaches the partition's synthesis, the ECO partition's and the top's, whose partition instances
+# take it as their TWIDDLE_BITS, and it is part of each synthesis stage's key. Sign-off and its views are of 12.
+export TWIDDLE_BITS ?= 12
+ifeq ($(filter 12 13 14 15 16,$(TWIDDLE_BITS)),)
+  $(error TWIDDLE_BITS is '$(TWIDDLE_BITS)': give 12 to 16)
+endif
+
 include flow/bpmd_part/level.mk
 include flow/bpmd_top/level.mk
 include scripts/checks.mk
@@ -31,6 +39,20 @@ help:
 	@echo "make top-eco-final  the shipped top: the top's layout streamed with the ECO partition in all eight places;"
 	@echo "                 signoff-top-eco and check-top-eco judge it"
 
+# The sign-off command's copy of the benches (scripts/signoff_bench), which design.json and designs/bpmd_part.json name
+# The benches pass their twiddle width to the design, which the command's bench rule refuses; the copy instantiates
+# the design at its defaults, W = 12. The W = 16 runs (bench-w16) build the benches in tb/ themselves.
+SIGNOFF_BENCH_DIR := build/bench/tb
+SIGNOFF_BENCH_KEY := $(shell cat $(sort $(wildcard tb/*.sv)) scripts/signoff_bench | sha256sum | cut -c1-16)
+
+.PHONY: signoff-bench
+signoff-bench: $(SIGNOFF_BENCH_DIR)/stamp-$(SIGNOFF_BENCH_KEY)
+
+$(SIGNOFF_BENCH_DIR)/stamp-$(SIGNOFF_BENCH_KEY):
+	rm -rf $(SIGNOFF_BENCH_DIR)
+	scripts/signoff_bench tb $(SIGNOFF_BENCH_DIR)
+	touch $@
+
 # Check the model
 model-test:
 	python3 model/test_model.py
@@ -38,10 +60,10 @@ model-test:
 # Run lock, design, bench and mutants at each level
 function: function-part function-top function-top-eco
 
-function-part:
+function-part: signoff-bench
 	signoff run signoff/bpmd_part.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/ci/function/bpmd_part
 
-function-top:
+function-top: signoff-bench
 	signoff run signoff/bpmd_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/ci/function/bpmd_top
 
 # The shipped top on the patched copies of the RTL and bench
@@ -52,18 +74,18 @@ function-top-eco: eco-rtl eco-bench
 # Judge constraints and taps before routing
 early: early-part early-top
 
-early-part: part-place
+early-part: part-place signoff-bench
 	signoff run signoff/bpmd_part.toml -j $(SIGNOFF_JOBS) --early $(PART_RESULTS)/3_place.odb --out build/ci/early/bpmd_part
 
-early-top: top-synth
+early-top: top-synth signoff-bench
 	signoff run signoff/bpmd_top.toml -j $(SIGNOFF_JOBS) -D part_views=$(PART_VIEWS) --early $(TOP_RESULTS)/1_2_yosys.v --out build/ci/early/bpmd_top
 
 # Hold the placed partition to the floorplan and scan targets
 floorplan-check: part-place
 	openroad -no_init -exit -db $(PART_RESULTS)/3_place.odb scripts/check_floorplan.tcl
 
-ci: model-test check-reset-rtl function bench-top-eco-rest part-place floorplan-check early
-	@echo "ci: 10 passed, 0 failed"
+ci: model-test check-reset-rtl function bench-top-eco-rest bench-w16 part-place floorplan-check early
+	@echo "ci: 11 passed, 0 failed"
 
 # Synthesize the partition at each twiddle width
 # The cell counts of this trial chose TWIDDLE_BITS (runs/twiddle-bits.rst).
@@ -93,13 +115,13 @@ SIGNOFF_PHASES := \
   "top-build ; signoff-eco check-eco ; check-part-floorplan check-reset-rtl check-reset-part check-scan-part" \
   "top-eco-final" \
   "signoff-top-run ; signoff-top-eco-run ; check-reset-top ; check-top-eco-reset ; check-scan-top check-top-floorplan \
-    check-top-eco-scan check-top-eco-floorplan bench-top-eco-rest" \
+    check-top-eco-scan check-top-eco-floorplan bench-top-eco-rest bench-w16" \
   "check-ir check-top-eco-ir top-clock-figures ; check-flat-timing ; check-eco-flat-timing ; check-top-eco-flat-timing"
 
 signoff:
 	MAKE="$(MAKE)" scripts/signoff_steps $(SIGNOFF_LOG_DIR) $(SIGNOFF_PHASES)
 
-signoff-part: part-final part-views
+signoff-part: part-final part-views signoff-bench
 	signoff run signoff/bpmd_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/bpmd_part
 
 # The top, built on the routed partition's views in a make of its own, then signed off
@@ -109,7 +131,7 @@ signoff-top: top-build
 top-build: part-views
 	$(MAKE) --no-print-directory PART_VIEWS=build/views top-final
 
-signoff-top-run:
+signoff-top-run: signoff-bench
 	signoff run signoff/bpmd_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/bpmd_top
 
 .PHONY: signoff-part signoff-top top-build signoff-top-run

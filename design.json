@@ -45,8 +45,8 @@
   "bench": {
     "top": "bpmd_top_tb",
     "files": [
-      "tb/bpmd_tb_pkg.sv",
-      "tb/bpmd_top_tb.sv"
+      "build/bench/tb/bpmd_tb_pkg.sv",
+      "build/bench/tb/bpmd_top_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -65,7 +65,8 @@ set_output_delay {*}$register_outside -min 0 [get_ports {scan_out[8]}]
 
 # Asynchronous resets
 # Their bound below ignores clock latency, so they count from each clock's ideal edge. Counted from the mean register
-# arrival, an input delay would bring the insertion delay (850 ps at SS) into the bound that the latency leaves out.
+# arrival, an input delay would bring the insertion delay (about 776 ps at SS, integration guide, Clocks) into the bound that
+# the latency leaves out.
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock reg_clk 0 [get_ports reg_rst_n]
 

@@ -29,8 +29,8 @@
   "bench": {
     "top": "bpmd_part_tb",
     "files": [
-      "tb/bpmd_tb_pkg.sv",
-      "tb/bpmd_part_tb.sv"
+      "build/bench/tb/bpmd_tb_pkg.sv",
+      "build/bench/tb/bpmd_part_tb.sv"
     ],
     "inc": [],
     "data": [

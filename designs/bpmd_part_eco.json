@@ -29,8 +29,8 @@
   "bench": {
     "top": "bpmd_part_tb",
     "files": [
-      "build/eco/tb/bpmd_tb_pkg.sv",
-      "build/eco/tb/bpmd_part_tb.sv"
+      "build/eco/tb_signoff/bpmd_tb_pkg.sv",
+      "build/eco/tb_signoff/bpmd_part_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -45,8 +45,8 @@
   "bench": {
     "top": "bpmd_top_tb",
     "files": [
-      "build/eco/tb/bpmd_tb_pkg.sv",
-      "build/eco/tb/bpmd_top_tb.sv"
+      "build/eco/tb_signoff/bpmd_tb_pkg.sv",
+      "build/eco/tb_signoff/bpmd_top_tb.sv"
     ],
     "inc": [],
     "data": [

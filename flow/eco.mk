@@ -22,8 +22,8 @@ eco_patch = patch -p1 -F0 -N --no-backup-if-mismatch -d $(ECO_WORK) < $(1) || \
   { echo "eco: $(1) does not apply"; exit 1; }
 
 # Key each stage on its inputs' content and the key of the stage before
-ECO_RTL_KEY := $(call part_key,,$(sort $(wildcard rtl/*.sv)) eco/rtl.patch flow/eco.mk)
-ECO_BENCH_KEY := $(call part_key,,$(sort $(wildcard tb/*.sv eco/tb.patch)) flow/eco.mk)
+ECO_RTL_KEY := $(call part_key,TWIDDLE_BITS=$(TWIDDLE_BITS),$(sort $(wildcard rtl/*.sv)) eco/rtl.patch flow/eco.mk)
+ECO_BENCH_KEY := $(call part_key,,$(sort $(wildcard tb/*.sv eco/tb.patch)) flow/eco.mk scripts/signoff_bench)
 ECO_SYNTH_KEY := $(call part_key,$(ECO_RTL_KEY),$(filter-out $(PART_RTL),$(PART_SYNTH_INPUTS)))
 ECO_ROUTE_KEY := $(call part_key,$(ECO_SYNTH_KEY) $(PART_FINAL_KEY),$(ECO_SCRIPTS))
 ECO_FINAL_KEY := $(call part_key,$(ECO_ROUTE_KEY),$(PART_FINAL_INPUTS))
@@ -44,7 +44,7 @@ $(ECO_STAMPS)/rtl-$(ECO_RTL_KEY):
 	$(call eco_patch,eco/rtl.patch)
 	touch $@
 
-# Copy tb/ and apply eco/tb.patch, the bench of the ECO
+# Copy tb/ and apply eco/tb.patch, the bench of the ECO, and write the sign-off command's copy of it
 # Until the patch is in eco/, the copy is the frozen bench, whose check that link register 2 reads zero fails.
 $(ECO_STAMPS)/bench-$(ECO_BENCH_KEY):
 	@mkdir -p $(ECO_STAMPS)
@@ -53,6 +53,8 @@ $(ECO_STAMPS)/bench-$(ECO_BENCH_KEY):
 	cp -r tb $(ECO_WORK)/
 	@if [ -f eco/tb.patch ]; then $(call eco_patch,eco/tb.patch); \
 	else echo "eco: no eco/tb.patch, the bench is the frozen one"; fi
+	rm -rf $(ECO_WORK)/tb_signoff
+	scripts/signoff_bench $(ECO_WORK)/tb $(ECO_WORK)/tb_signoff
 	touch $@
 
 # Synthesize the patched RTL

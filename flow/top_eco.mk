@@ -115,9 +115,27 @@ check-top-eco-flat-timing:
 TOP_ECO_REST_RUNS := --run "+test=handshake +seed=2" --run "+test=together +seed=2" --run "+test=reset_write +seed=6"
 
 bench-top-eco-rest: eco-rtl eco-bench
-	scripts/bench_runs --design designs/bpmd_top_eco.json --model sim/fakeram7_256x32.v --model sim/fakeram_256x64.v \
-	  --model sim/ICGx1_ASAP7_75t_R.v $(TOP_ECO_REST_RUNS) \
+	scripts/bench_runs --design designs/bpmd_top_eco.json $(BENCH_MODELS) $(TOP_ECO_REST_RUNS) \
 	  --out $(CHECKS_DIR)/bench_runs/bpmd_top_eco
+
+# The top bench at the widest twiddle, W = 16 (BPMD_TWIDDLE_BITS=16), on the frozen top's list of twelve runs and on the
+# shipped top's fifteen: sign-off's list of twelve on the patched copy, and the three above. Both build the benches
+# that pass their width to the design (tb/ and its patched copy), not sign-off's copies of them.
+BENCH_MODELS := --model sim/fakeram7_256x32.v --model sim/fakeram_256x64.v --model sim/ICGx1_ASAP7_75t_R.v
+BENCH_PARALLEL ?= 6
+
+.PHONY: bench-w16 bench-top-w16 bench-top-eco-w16
+bench-w16: bench-top-w16 bench-top-eco-w16
+
+bench-top-w16:
+	scripts/bench_runs --design design.json $(BENCH_MODELS) --define BPMD_TWIDDLE_BITS=16 --design-runs \
+	  --bench tb/bpmd_tb_pkg.sv --bench tb/bpmd_top_tb.sv \
+	  --parallel $(BENCH_PARALLEL) --out $(CHECKS_DIR)/bench_runs/bpmd_top_w16
+
+bench-top-eco-w16: eco-rtl eco-bench
+	scripts/bench_runs --design designs/bpmd_top_eco.json $(BENCH_MODELS) --define BPMD_TWIDDLE_BITS=16 --design-runs \
+	  --bench $(ECO_WORK)/tb/bpmd_tb_pkg.sv --bench $(ECO_WORK)/tb/bpmd_top_tb.sv \
+	  $(TOP_ECO_REST_RUNS) --parallel $(BENCH_PARALLEL) --out $(CHECKS_DIR)/bench_runs/bpmd_top_eco_w16
 
 # Hand-off views of the shipped top
 # Its libraries are the top's, with the ECO partition's view of each corner in place of the frozen partition's.

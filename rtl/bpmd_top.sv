@@ -266,7 +266,9 @@ module bpmd_top #(
 
   // Partitions, pair q as 2q west and 2q+1 east
 
-  bpmd_part u_part0 (
+  bpmd_part #(
+    .TWIDDLE_BITS (TWIDDLE_BITS)
+  ) u_part0 (
     .clk       (clk),
     .rst_n     (pair_reset_n[0]),
     .wr_valid  (pair_write_valid[0]),
@@ -289,7 +291,9 @@ module bpmd_top #(
     .scan_out  (part_scan_out[0])
   );
 
-  bpmd_part u_part1 (
+  bpmd_part #(
+    .TWIDDLE_BITS (TWIDDLE_BITS)
+  ) u_part1 (
     .clk       (clk),
     .rst_n     (pair_reset_n[0]),
     .wr_valid  (pair_write_valid[0]),
@@ -312,7 +316,9 @@ module bpmd_top #(
     .scan_out  (part_scan_out[1])
   );
 
-  bpmd_part u_part2 (
+  bpmd_part #(
+    .TWIDDLE_BITS (TWIDDLE_BITS)
+  ) u_part2 (
     .clk       (clk),
     .rst_n     (pair_reset_n[1]),
     .wr_valid  (pair_write_valid[1]),
@@ -335,7 +341,9 @@ module bpmd_top #(
     .scan_out  (part_scan_out[2])
   );
 
-  bpmd_part u_part3 (
+  bpmd_part #(
+    .TWIDDLE_BITS (TWIDDLE_BITS)
+  ) u_part3 (
     .clk       (clk),
     .rst_n     (pair_reset_n[1]),
     .wr_valid  (pair_write_valid[1]),
@@ -358,7 +366,9 @@ module bpmd_top #(
     .scan_out  (part_scan_out[3])
   );
 
-  bpmd_part u_part4 (
+  bpmd_part #(
+    .TWIDDLE_BITS (TWIDDLE_BITS)
+  ) u_part4 (
     .clk       (clk),
     .rst_n     (pair_reset_n[2]),
     .wr_valid  (pair_write_valid[2]),
@@ -381,7 +391,9 @@ module bpmd_top #(
     .scan_out  (part_scan_out[4])
   );
 
-  bpmd_part u_part5 (
+  bpmd_part #(
+    .TWIDDLE_BITS (TWIDDLE_BITS)
+  ) u_part5 (
     .clk       (clk),
     .rst_n     (pair_reset_n[2]),
     .wr_valid  (pair_write_valid[2]),
@@ -404,7 +416,9 @@ module bpmd_top #(
     .scan_out  (part_scan_out[5])
   );
 
-  bpmd_part u_part6 (
+  bpmd_part #(
+    .TWIDDLE_BITS (TWIDDLE_BITS)
+  ) u_part6 (
     .clk       (clk),
     .rst_n     (pair_reset_n[3]),
     .wr_valid  (pair_write_valid[3]),
@@ -427,7 +441,9 @@ module bpmd_top #(
     .scan_out  (part_scan_out[6])
   );
 
-  bpmd_part u_part7 (
+  bpmd_part #(
+    .TWIDDLE_BITS (TWIDDLE_BITS)
+  ) u_part7 (
     .clk       (clk),
     .rst_n     (pair_reset_n[3]),
     .wr_valid  (pair_write_valid[3]),

@@ -56,7 +56,7 @@ check-part-floorplan:
 check-ir:
 	scripts/ir_sum build/signoff/bpmd_part/report.json build/signoff/bpmd_top/report.json
 
-# Time both levels flat, setup at SS and hold at FF in each mode, one session each
+# Time both levels flat in each mode, one session a corner: setup and hold at SS, hold at FF
 # FLAT_DRY_RUN=1 with FLAT_TOP_NETLIST and FLAT_PART_NETLIST runs on netlists without parasitics and clock trees.
 FLAT_RUNS := func_SS func_FF shift_SS shift_FF
 FLAT_DRY_RUN ?= 0

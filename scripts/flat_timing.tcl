@@ -29,9 +29,9 @@ if {$mode ni {func shift}} {
 if {$corner ni {SS FF}} {
   fail "FLAT_CORNER is '$corner', not SS or FF"
 }
-set check [dict get {SS setup FF hold} $corner]
-set side [dict get {SS max FF min} $corner]
-set label "$mode $corner $check"
+# Setup and hold at SS, hold at FF: the requirements ask hold at SS and at FF
+set checks [dict get {SS {setup hold} FF {hold}} $corner]
+set label "$mode $corner [join $checks " and "]"
 set read_parasitics [expr {!$dry_run || ([setting FLAT_TOP_SPEF ""] ne "" && [setting FLAT_PART_SPEF ""] ne "")}]
 if {$dry_run} {
   set label "$label, dry run with ideal clocks and [expr {$read_parasitics ? "the SPEF given" : "no parasitics"}]"
@@ -189,23 +189,29 @@ if {$read_parasitics} {
   puts "flat_timing: $unannotated of $listed unannotated drivers have loads"
 }
 
-# Report the worst paths
-set report [file join $out ${mode}_$corner.rpt]
-report_checks -path_delay $side -group_path_count 5 -format full_clock_expanded -fields {slew capacitance fanout} \
-  -digits 1 > $report
-report_checks -path_delay $side -group_path_count 20 -endpoint_path_count 1 -format end -digits 1 >> $report
-
-# Print the worst endpoint of each path group
-report_checks -path_delay $side -group_path_count 1 -format end -digits 1
-set slack [worst_slack -$side]
-if {![string is double -strict $slack] || abs($slack) > 1e6} {
-  fail "$label: no constrained path (worst slack $slack)"
+# Report the worst paths of each check and print its worst endpoint of each path group
+# A check passes only with a constrained path, no negative worst slack and no violating endpoint.
+set failures {}
+foreach check $checks {
+  set side [dict get {setup max hold min} $check]
+  set report [file join $out ${mode}_${corner}_$check.rpt]
+  report_checks -path_delay $side -group_path_count 5 -format full_clock_expanded -fields {slew capacitance fanout} \
+    -digits 1 > $report
+  report_checks -path_delay $side -group_path_count 20 -endpoint_path_count 1 -format end -digits 1 >> $report
+  report_checks -path_delay $side -group_path_count 1 -format end -digits 1
+  set slack [worst_slack -$side]
+  if {![string is double -strict $slack] || abs($slack) > 1e6} {
+    fail "$mode $corner $check: no constrained path (worst slack $slack)"
+  }
+  set tns [total_negative_slack -$side]
+  set violations [sta::endpoint_violation_count $side]
+  puts [format "flat_timing: %s %s worst slack %.1f ps, total %.1f ps, %d violating endpoints (paths in %s)" \
+    $corner $check $slack $tns $violations $report]
+  if {$slack < 0 || $violations > 0} {
+    lappend failures [format "%s %s %s worst slack %.1f ps on %d endpoints" $mode $corner $check $slack $violations]
+  }
 }
-set tns [total_negative_slack -$side]
-set violations [sta::endpoint_violation_count $side]
-puts [format "flat_timing: %s worst slack %.1f ps, total %.1f ps, %d violating endpoints (paths in %s)" \
-  $check $slack $tns $violations $report]
-if {$slack < 0} {
-  fail "$label: worst $check slack [format %.1f $slack] ps"
+if {[llength $failures]} {
+  fail [join $failures "; "]
 }
 puts "flat_timing: passed, $label"

@@ -38,7 +38,9 @@ module bpmd_part_tb;
   logic [3:0]  scan_in = '0;
   logic [3:0]  scan_out;
 
-  bpmd_part dut (
+  bpmd_part #(
+    .TWIDDLE_BITS (W)
+  ) dut (
     .clk       (clk),
     .rst_n     (rst_n),
     .wr_valid  (wr_valid),

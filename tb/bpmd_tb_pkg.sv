@@ -2,8 +2,12 @@
 
 package bpmd_tb_pkg;
 
-  // Twiddle width of the design under test, the default of its TWIDDLE_BITS
+  // Twiddle width of the design under test, 12 unless BPMD_TWIDDLE_BITS is defined
+`ifdef BPMD_TWIDDLE_BITS
+  localparam int TWIDDLE_BITS = `BPMD_TWIDDLE_BITS;
+`else
   localparam int TWIDDLE_BITS = 12;
+`endif
 
   localparam int BINS = 256;
   localparam int SLOTS = 4;

@@ -60,7 +60,9 @@ module bpmd_top_tb;
   logic [8:0]   scan_in = '0;
   logic [8:0]   scan_out;
 
-  bpmd_top dut (
+  bpmd_top #(
+    .TWIDDLE_BITS (W)
+  ) dut (
     .clk       (clk),
     .rst_n     (rst_n),
     .fft_valid (fft_valid),

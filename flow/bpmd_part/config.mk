@@ -36,6 +36,12 @@ export SDC_FILE = constraints/bpmd_part.func.sdc
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang
 
+# The twiddle width, which the project's Makefile sets for both levels
+ifeq ($(strip $(TWIDDLE_BITS)),)
+  $(error TWIDDLE_BITS is not set: run the flow through the project's Makefile, which sets it for both levels)
+endif
+export VERILOG_TOP_PARAMS = TWIDDLE_BITS $(TWIDDLE_BITS)
+
 # Keep the units as modules but flatten the small wrappers and sign decodes, so that constant controls
 # reach the accumulators
 export SYNTH_HIERARCHICAL      = 1

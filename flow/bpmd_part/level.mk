@@ -26,7 +26,7 @@ PART_FINAL_INPUTS := flow/bpmd_part/final_timing.tcl flow/bpmd_part/clock_report
 # Key each stage on the content of its inputs and the key of the stage before
 part_key = $(if $(filter-out $(wildcard $(2)),$(2)),$(error missing flow inputs: $(filter-out $(wildcard $(2)),$(2))))$(shell \
   cat /dev/null $(2) | sha256sum | sed 's/^/$(1) /' | sha256sum | cut -c1-16)
-PART_SYNTH_KEY := $(call part_key,,$(PART_SYNTH_INPUTS))
+PART_SYNTH_KEY := $(call part_key,TWIDDLE_BITS=$(TWIDDLE_BITS),$(PART_SYNTH_INPUTS))
 PART_FLOORPLAN_KEY := $(call part_key,$(PART_SYNTH_KEY),$(PART_FLOORPLAN_INPUTS))
 PART_PLACE_KEY := $(call part_key,$(PART_FLOORPLAN_KEY),$(PART_PLACE_INPUTS))
 PART_CTS_KEY := $(call part_key,$(PART_PLACE_KEY),$(PART_CTS_INPUTS))
@@ -90,7 +90,7 @@ $(PART_STAMPS)/final-$(PART_FINAL_KEY): $(PART_STAMPS)/route-$(PART_ROUTE_KEY)
 # Write the partition's views for the top from the routed database, one corner a session
 PART_VIEW_DIR := build/views
 PART_VIEW_FILES := $(addprefix $(PART_VIEW_DIR)/,bpmd_part.lef bpmd_part_slow.lib bpmd_part_typical.lib \
-  bpmd_part_fast.lib bpmd_part_fast_output_early.tsv)
+  bpmd_part_fast.lib bpmd_part_slow_output_early.tsv bpmd_part_fast_output_early.tsv)
 PART_VIEWS_KEY := $(call part_key,$(PART_FINAL_KEY),flow/bpmd_part/views.tcl flow/bpmd_part/output_early.tcl)
 part_corner_view = $(PART_ORFS) run RUN_SCRIPT=flow/bpmd_part/views.tcl RUN_LOG_NAME_STEM=views_$(1) VIEW_CORNER=$(1) \
   VIEW_DIR=$(PART_VIEW_DIR)

@@ -35,10 +35,10 @@ report_worst_slack -min
 write_timing_model -library_name bpmd_part_$corner -cell_name bpmd_part $view_dir/bpmd_part_$corner.lib
 puts "Wrote $view_dir/bpmd_part_$corner.lib"
 
-# Write the outputs' early clock-to-output beside the fast view, for the top's hold repair
-if {$corner eq "fast"} {
+# Write the outputs' early clock-to-output beside the slow and fast views, for the top's hold repair at both corners
+if {$corner in {slow fast}} {
   source [file join [file dirname [info script]] output_early.tcl]
-  write_output_early $view_dir/bpmd_part_fast_output_early.tsv
+  write_output_early $view_dir/bpmd_part_${corner}_output_early.tsv
 }
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/bpmd_part.lef

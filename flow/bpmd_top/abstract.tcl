@@ -46,10 +46,10 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name bpmd_part_$corner -cell_name bpmd_part $out_dir/bpmd_part_$corner.lib
 puts "Wrote $out_dir/bpmd_part_$corner.lib"
 
-# Write the outputs' early clock-to-output beside the fast view, for the top's hold repair
-if {$corner eq "fast"} {
+# Write the outputs' early clock-to-output beside the slow and fast views, for the top's hold repair at both corners
+if {$corner in {slow fast}} {
   source [file join [file dirname [info script]] .. bpmd_part output_early.tcl]
-  write_output_early $out_dir/bpmd_part_fast_output_early.tsv
+  write_output_early $out_dir/bpmd_part_${corner}_output_early.tsv
 }
 
 # Write the abstract LEF once

@@ -26,13 +26,29 @@ TOP_MACRO_FAST_LIBS = $(TABLE_SRAM_LIB) $(ABSTRACT_DIR)/bpmd_part_fast.lib
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(ABSTRACT_DIR)/bpmd_part.lef
 export ADDITIONAL_LIBS = $(TOP_MACRO_SLOW_LIBS)
 
+# Synthesis's first step (TOP_CANONICALIZE=1, from level.mk) reads the partition from its stub alone, as a black box
+# that keeps the stub's parameter: a module read from the partition's Liberty view has none, and the hierarchy check
+# that follows the front end stops on an instance that passes one. synth_canonicalize.tcl takes the parameter off
+# the instances, and the synthesis step after it runs with the view as every other stage does.
+ifeq ($(TOP_CANONICALIZE),1)
+export ADDITIONAL_LIBS = $(TABLE_SRAM_LIB)
+export SYNTH_BLACKBOXES = bpmd_part
+endif
+
 # Merge the routed partition into the top's GDS
 PART_GDS ?= build/flow/bpmd_part/results/asap7/bpmd_part/base/6_final.gds
 export ADDITIONAL_GDS = $(PART_GDS)
 
 # Synthesis
-# The partition enters as a black box through its Liberty view.
-export VERILOG_FILES = $(addprefix rtl/, \
+# The partition enters as a black box through its Liberty view. The instances pass TWIDDLE_BITS, so the front end also
+# reads a port-only stub of rtl/bpmd_part.sv (scripts/module_stub, written by the synthesis stage under WORK_HOME),
+# which gives the parameter and the port widths (see ADDITIONAL_LIBS above for the first step).
+ifeq ($(strip $(TWIDDLE_BITS)),)
+  $(error TWIDDLE_BITS is not set: run the flow through the project's Makefile, which sets it for both levels)
+endif
+export VERILOG_TOP_PARAMS = TWIDDLE_BITS $(TWIDDLE_BITS)
+export SYNTH_CANONICALIZE_TCL = flow/bpmd_top/synth_canonicalize.tcl
+export VERILOG_FILES = $(WORK_HOME)/bpmd_part_stub.sv $(addprefix rtl/, \
   bpmd_top.sv \
   bpmd_reset.sv \
   bpmd_reg_port.sv \

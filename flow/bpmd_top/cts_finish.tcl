@@ -344,7 +344,7 @@ report_clock_figures
 # every xp cell, so they are freed for this repair alone, and the buffer count may reach half the instance count.
 repair_timing_helper -setup
 source [file join [file dirname [info script]] part_hold_margin.tcl]
-set_partition_hold_margins fast
+set_partition_hold_margins {slow fast}
 unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 repair_timing_helper -hold -max_buffer_percent 50
 set_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]

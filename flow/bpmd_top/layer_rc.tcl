@@ -28,7 +28,7 @@ set ::clock_tree_built 1
 source [file join $flow_dir .. .. constraints bpmd_top.func.sdc]
 puts [format "Final hold repair: worst hold %.2f ps at FF on the extracted wires" [worst_slack -min -corner fast]]
 source [file join $flow_dir part_hold_margin.tcl]
-set_partition_hold_margins fast
+set_partition_hold_margins {slow fast}
 puts [format "Final hold repair: worst hold %.2f ps at FF with the partition output margins" [worst_slack -min -corner fast]]
 # Swap the cells on each hold path under 5 ps at FF, or under 3 ps at SS, to a slower threshold flavour, from the
 # endpoint back. A scan hop with no cell between the flops takes the launching flop's slower twin, unless that costs

@@ -37,10 +37,10 @@ endef
 
 # Stage inputs
 TOP_VIEWS = $(PART_VIEWS)/bpmd_part.lef $(PART_VIEWS)/bpmd_part_slow.lib $(PART_VIEWS)/bpmd_part_fast.lib \
-	$(PART_VIEWS)/bpmd_part_fast_output_early.tsv
+	$(PART_VIEWS)/bpmd_part_slow_output_early.tsv $(PART_VIEWS)/bpmd_part_fast_output_early.tsv
 # Synthesis hashes every RTL file, a superset of the top's own list in config.mk.
 TOP_SYNTH_INPUTS = $(sort $(wildcard rtl/*.sv)) constraints/bpmd_top.func.sdc $(TOP_FLOW_DIR)/config.mk \
-	$(TOP_FLOW_DIR)/level.mk $(PART_VIEWS)/bpmd_part_slow.lib
+	$(TOP_FLOW_DIR)/level.mk $(TOP_FLOW_DIR)/synth_canonicalize.tcl $(PART_VIEWS)/bpmd_part_slow.lib
 TOP_FLOORPLAN_INPUTS = $(TOP_WORK)/synth.key $(TOP_VIEWS) $(addprefix $(TOP_FLOW_DIR)/, \
 	floorplan.tcl pins.tcl pin_order.txt macros.tcl regions.tcl pdn.tcl) flow/bpmd_part/scan_flops.tcl
 TOP_PLACE_INPUTS = $(TOP_WORK)/floorplan.key $(TOP_FLOW_DIR)/place.tcl $(TOP_FLOW_DIR)/scan_chains.tcl
@@ -54,11 +54,16 @@ TOP_FINAL_INPUTS = $(TOP_WORK)/route.key $(TOP_FLOW_DIR)/layer_rc.tcl $(TOP_FLOW
 	bpmd-top-force
 
 # Synthesis
+# The key holds the twiddle width, and the netlist must instantiate the hardened partition by its name.
 $(TOP_WORK)/synth.key: bpmd-top-force $(TOP_VIEWS)
-	$(call top_key,$(TOP_SYNTH_INPUTS))
+	$(call top_key,$(TOP_SYNTH_INPUTS) scripts/check_part_instances scripts/module_stub,TWIDDLE_BITS=$(TWIDDLE_BITS))
 
 $(TOP_RESULTS)/1_synth.odb: $(TOP_WORK)/synth.key
-	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	scripts/module_stub rtl/bpmd_part.sv bpmd_part $(TOP_WORK)/bpmd_part_stub.sv
+	$(TOP_ORFS) TOP_CANONICALIZE=1 do-yosys-canonicalize
+	$(TOP_ORFS) do-yosys
+	scripts/check_part_instances $(TOP_RESULTS)/1_2_yosys.v
+	$(TOP_ORFS) do-1_synth
 
 top-synth: $(TOP_RESULTS)/1_synth.odb
 
@@ -144,7 +149,8 @@ define part_view
 endef
 
 $(ABSTRACT_DIR)/bpmd_part.lef $(ABSTRACT_DIR)/bpmd_part_slow.lib $(ABSTRACT_DIR)/bpmd_part_typical.lib \
-		$(ABSTRACT_DIR)/bpmd_part_fast.lib $(ABSTRACT_DIR)/bpmd_part_fast_output_early.tsv &: $(ABSTRACT_DIR)/abstract.key
+		$(ABSTRACT_DIR)/bpmd_part_fast.lib $(ABSTRACT_DIR)/bpmd_part_slow_output_early.tsv \
+		$(ABSTRACT_DIR)/bpmd_part_fast_output_early.tsv &: $(ABSTRACT_DIR)/abstract.key
 	@echo "Writing partition views from $(PART_DB)"
 	$(call part_view,slow)
 	$(call part_view,typical)

@@ -65,7 +65,7 @@ proc read_routed {round} {
 # Count the misses on the extracted wires: pins over the slew or capacitance limit, a setup miss at the slow
 # corner, and corners that miss hold with the partition output margins
 proc routed_misses {} {
-  set_partition_hold_margins fast
+  set_partition_hold_margins {slow fast}
   set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   if {[worst_slack -max -corner slow] < 0} {
     incr misses
@@ -101,7 +101,7 @@ proc repair_round {round slew_margin setup_margin hold_margin} {
   global_route -start_incremental
   repair_design_helper
   repair_timing_helper -setup
-  set_partition_hold_margins fast
+  set_partition_hold_margins {slow fast}
   unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
   repair_timing_helper -hold -max_buffer_percent 50
   set_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
