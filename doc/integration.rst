@@ -40,6 +40,11 @@ and its timing models are written with the ECO partition's models of the same co
 level's files appear only when all of them have been written and none is empty. Otherwise the target fails and leaves
 what it wrote in ``build/handoff/<level>.partial/``.
 
+Every view is of ``TWIDDLE_BITS`` = 12, the width that ``make signoff`` builds and signs off. The RTL takes 12 to 16,
+and make's ``TWIDDLE_BITS`` sets the synthesis of both levels, since the top passes its width to every partition. The
+top bench passes at 16 on the frozen and on the shipped top (``make bench-w16``), but no layout of another width has
+been built or signed off.
+
 .. list-table::
    :header-rows: 1
    :widths: 32 68

@@ -48,7 +48,8 @@ Slot k of bin n is rotated by theta = 2 pi p / 1024, where the phase index is
     p = (k d) mod 1024, a 10-bit number.
 
 The two top bits of p are the quadrant q and the low eight bits the table index i. W is the parameter
-``TWIDDLE_BITS`` (12 to 16). Table entry i holds
+``TWIDDLE_BITS`` (12 to 16), which ``bpmd_top`` passes to every partition; the build sets both levels from make's
+``TWIDDLE_BITS`` (default 12). Table entry i holds
 
     c_i = min(round(cos(2 pi i / 1024) 2^(W-1)), 2^(W-1) - 1)
 
