@@ -25,7 +25,11 @@ run (``runs/eco-part.rst``), and the ECO partition's figures come from its ``bpm
 (a324e25) rebuilt all three levels from an empty ``build/`` in one ``make signoff``, and its final DEF and netlists are
 byte for byte those of these builds (``runs/release-1.0.rst``), so every figure below is also the release's. The
 shipped top's figures come from its ``bpmd_top_eco`` sign-off and own checks on that build (``runs/top-eco.rst``),
-named the shipped-top run below.
+named the shipped-top run below. Release 1.1.1 (1b4d906) built every level again with ``TWIDDLE_BITS`` passed to the
+partitions and the top's hold margin behind the partition outputs taken at SS too: its partition and ECO partition
+are byte for byte those above, and its top is a new layout of the same netlist cells with 271 more hold cells
+(``runs/release-1.1.1.rst``). Its top's clock figures are named 1b4d906 below; the top's other figures are of the
+builds named with them.
 
 Hand-off views
 ==============
@@ -180,31 +184,31 @@ no request is pending and neither reset is low.
    * - ``bpmd_top``
      - ``clk``
      - SS
-     - 775.8 ps
-     - 724.1 to 808.8 ps
-     - 84.7 ps
-     - 3c69a17, sign-off and clock report
+     - 775.6 ps
+     - 722.7 to 808.7 ps
+     - 86.0 ps
+     - 1b4d906, sign-off and clock report
    * - ``bpmd_top``
      - ``clk``
      - FF
-     - 460.8 ps
-     - 435.7 to 493.9 ps
-     - 58.3 ps
-     - 3c69a17, clock report
+     - 460.6 ps
+     - 435.4 to 493.7 ps
+     - 58.2 ps
+     - 1b4d906, clock report
    * - ``bpmd_top``
      - ``reg_clk``
      - SS
      - 72.0 ps
-     - 71.2 to 73.1 ps
-     - 1.8 ps
-     - 3c69a17, clock report
+     - 71.2 to 72.9 ps
+     - 1.7 ps
+     - 1b4d906, clock report
    * - ``bpmd_top``
      - ``reg_clk``
      - FF
      - 42.5 ps
      - 41.9 to 43.5 ps
-     - 1.7 ps
-     - 3c69a17, clock report
+     - 1.6 ps
+     - 1b4d906, clock report
    * - ``bpmd_part``
      - ``clk``
      - SS
@@ -244,13 +248,13 @@ tree, which its sign-off compares (``frozen``, no change), but its registers see
 nets and add 10.7% to their wire capacitance at SS (``runs/eco-part.rst``, Timing against the frozen partition). Flat
 timing with the ECO partition includes this difference.
 
-At 3c69a17 the top's band port registers lie at most 24.6 ps from the mean at SS, against the port-skew limit of
-46.9 ps. The partition's port registers lie at most 18.1 ps from its mean at 643c414, and 18.9 ps in the ECO run
-(sign-off ``clocks``). The top's timing models give the clock pin's tree paths as 445.0 to 811.3 ps at SS and 273.6 to
-496.1 ps at FF (``min_clock_tree_path`` and ``max_clock_tree_path`` in ``bpmd_top_SS.lib`` and ``bpmd_top_FF.lib`` of
-the 3c69a17 layout). The shipped top's models differ from these in the cell area (69,392.2 against 68,754.8 um2) and
-in the clock pin's minimum tree path, by under 0.2 ps (445.1 ps rising and 485.5 ps falling at SS, 273.7 and
-283.8 ps at FF); every other line is the same.
+At 1b4d906, as at 3c69a17, the top's band port registers lie at most 24.6 ps from the mean at SS, against the
+port-skew limit of 46.9 ps. The partition's port registers lie at most 18.1 ps from its mean at 643c414, and 18.9 ps in the ECO run
+(sign-off ``clocks``). The top's timing models give the clock pin's tree paths as 445.4 to 811.0 ps at SS and 274.2 to
+495.7 ps at FF (``min_clock_tree_path`` and ``max_clock_tree_path`` in ``bpmd_top_SS.lib`` and ``bpmd_top_FF.lib`` of
+the 1b4d906 layout, release 1.1.1's ``make handoff``). The shipped top's models differ from these in the cell area
+(69,418.7 against 68,781.3 um2) and in the clock pin's minimum tree path, by under 0.2 ps (445.6 ps rising and
+485.9 ps falling at SS, 274.3 and 284.6 ps at FF).
 
 Clock of the trunk tree
 -----------------------

@@ -430,9 +430,30 @@ named in the last column.
      - 0 (router)
      - not read
      - ``clock-tree-trunk.rst``
+   * - ``bpmd_part``, ``bpmd_part_eco``
+     - 1b4d906, release 1.1.1: one ``make signoff`` from an empty ``build/``, ``TWIDDLE_BITS`` passed to the partitions
+     - GDS, SIGNOFF PASS (27 and 28 checks)
+     - +19.0
+     - 0
+     - +7.9, +6.2
+     - 0
+     - 0
+     - as release 1.0
+     - ``release-1.1.1.rst``
+   * - ``bpmd_top``, ``bpmd_top_eco``
+     - 1b4d906, release 1.1.1, same run; partition output hold margin at SS and FF
+     - GDS, SIGNOFF PASS (28 and 29 checks); flat timing with hold at SS passes
+     - +11.5
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 2,952
+     - ``release-1.1.1.rst``
 
 The three release 1.0 rows reproduce the rows above them byte for byte in the final DEF and netlist, and release 1.1
-reproduces release 1.0's in the same way.
+reproduces release 1.0's in the same way. Release 1.1.1's partition and ECO partition reproduce them as well; its top
+is a new layout.
 
 Every top row from the stitched scan chains onward, except the routed-view rows, rests on partition views estimated
 from the placed partition, so its figures are estimates. The GDS row's figures come from the kit's extraction in the final report.

@@ -15,10 +15,12 @@ Makefile rule for `runs/bpmd_part_routed_small.png`.
 
 ## Status
 
-Release 1.1 is commit a586885, and the figures below come from its run (`runs/release-1.1.rst`). It adds the shipped
-top `bpmd_top_eco`: the top as taped out, with the code-row select partition in all eight places. One
-`make signoff SIGNOFF_RECORD=--record` from an empty `build/` in a clean clone of that commit built every level from
-the RTL to GDS, signed each off and ran the own checks, and ended with `signoff: every step passed`:
+Release 1.1.1 is commit 1b4d906, and the figures below come from its run (`runs/release-1.1.1.rst`). It passes
+`TWIDDLE_BITS` from the top to every partition, so that one width sets both levels (before, each partition kept its
+default of 12 and decoded wrongly at every other width), times hold at SS as well as at FF in flat timing, and gives
+the top's hold repair the partition outputs' margin at SS too. One `make signoff SIGNOFF_RECORD=--record` from an
+empty `build/` in a clean clone of that commit built every level from the RTL to GDS, signed each off and ran the own
+checks, and ended with `signoff: every step passed`:
 
 - `bpmd_part`: `SIGNOFF PASS bpmd_part: 27 passed`.
 - `bpmd_top`: `SIGNOFF PASS bpmd_top: 28 passed`, on the partition above.
@@ -29,13 +31,17 @@ the RTL to GDS, signed each off and ran the own checks, and ended with `signoff:
 - Own checks: scan shift through every chain of all four levels (the shipped top's nine with the ECO partition's
   20 new flops in each of chains 0 to 7), the four-state reset run on the RTL and on the routed netlists of every
   level, the routed partition's and the top's floorplans, the summed static drop (2.419% frozen, 2.471% shipped,
-  against 3%), flat timing across both levels in both modes at SS and FF with the frozen partition, with the ECO
-  partition and on the shipped top's sign-off output, and the three top bench runs left out of the shipped top's
-  sign-off: all pass.
+  against 3%), flat timing across both levels in both modes, setup and hold at SS and hold at FF, with the frozen
+  partition, with the ECO partition and on the shipped top's sign-off output, the three top bench runs left out of
+  the shipped top's sign-off, and the top bench at `TWIDDLE_BITS` = 16 on the frozen top's twelve runs and the
+  shipped top's fifteen: all pass.
 
-The final DEF and netlist of the partition, the top and the ECO partition are byte for byte those of release 1.0's
-run, and their GDS files differ only in time stamps, so the frozen levels' figures are release 1.0's. `lock` passed at
-all four levels in the project's own checkout (`signoff run --only lock`); a clone outside it has no lock folder.
+The partition and the ECO partition came out byte for byte as in release 1.1's flow (final DEF, netlist and database,
+and the partition's views; GDS files differ in time stamps only), checked against a build of 8ec5fef on the same
+machine, so their figures are unchanged. The top was built again: its synthesized netlist holds the same cells, but
+its layout is new, and it carries 271 more hold cells for the SS margin. `lock` passed at all four levels in the
+project's own checkout (`signoff run --only lock`); a clone outside it has no lock folder. Every view and layout is of
+`TWIDDLE_BITS` = 12; at 16 only the RTL benches ran.
 
 ### The top's clock tree for release 1.2
 
@@ -56,6 +62,9 @@ checks had passed), which is not a release run. Its figures against this job's t
 | top's own power, `+test=workload` | 25.87 mW: clock network 4.74, hold cells 0.60, table SRAM 3.01, other cells 14.06, not in the cell list 3.46 | lower | 25.45 mW: clock network 4.46, hold cells 0.43, table SRAM 3.01, other cells 14.07, not in the cell list 3.46 (`top-clock-figures`) | met |
 | setup at SS, hold at FF | +19.3 ps, +5.1 ps | no worse | +82.1 ps, +6.3 ps (+15.4 ps at SS) | met |
 
+The release 1.1 column is release 1.1's run; release 1.1.1's top has 775.6 ps, 86.0 ps of skew, 2,722 hold cells,
++11.5 ps of setup and +6.4 ps of hold, and 25.93 mW of its own (`runs/release-1.1.1.rst`).
+
 The hold-cell target is missed in this first routed attempt: the tree stage needed 1,434 and the first repair on the
 extracted wires added 476, most on scan hops. What limits it and what the next attempts change is in Known
 weaknesses. The release run of the trunk tree (`make signoff` from an empty `build/` in a clean clone) has not been
@@ -65,19 +74,21 @@ sign-offs failed it on exactly those moved figures (setup +82.1 ps recorded as +
 2,925.4), with every other check passing: `SIGNOFF FAIL bpmd_top (not signed off): 28 passed; failed: record` and
 `SIGNOFF FAIL bpmd_top_eco (not signed off): 29 passed; failed: record`. Every own check of both top levels passed
 but flat timing, which fails in shift mode at FF by 3.5 ps of hold on 20 `fft_data` inputs (with the frozen and with
-the ECO partition alike; release 1.1 passes it at +7.3 ps), so the trunk tree does not yet pass every check and is
-not the default.
+the ECO partition alike; release 1.1.1 passes it at +7.6 ps), so the trunk tree does not yet pass every check and is
+not the default. That development build predates release 1.1.1: its RTL left the partitions at their own width, its
+flat timing checked hold at FF only, and its repair gave the partition outputs the FF margin alone. The release 1.2
+job starts again from release 1.1.1.
 
-Open: `signoff/pending` is empty, and at release 1.1's tree, the default, no sign-off check or own check fails. What is weak or not checked is listed under
-Known weaknesses.
+Open: `signoff/pending` is empty, and at release 1.1.1 no sign-off check or own check fails. What is weak or not
+checked is listed under Known weaknesses.
 
 The RTL is frozen from commit c573b1c, with the partition outline of 104.058 x 117.18 um (`doc/plan.rst`, RTL
 freeze). The ECO's RTL change is `eco/rtl.patch`, applied to a copy under `build/eco`.
 
 ## Targets and results
 
-Figures are from the sign-offs and own checks of release 1.1's run at a586885 (`runs/signoff.csv`,
-`runs/release-1.1.rst`), unless the run column says otherwise. The shipped top is `bpmd_top_eco`; the frozen top's
+Figures are from the sign-offs and own checks of release 1.1.1's run at 1b4d906 (`runs/signoff.csv`,
+`runs/release-1.1.1.rst`), unless the run column says otherwise. The shipped top is `bpmd_top_eco`; the frozen top's
 figures stand beside it.
 
 | target | limit | measured | run |
@@ -86,18 +97,18 @@ figures stand beside it.
 | latency, cell issue to last virtual channel | at most 23 cycles | 18 cycles, every partition | top bench, `+test=workload` |
 | partition size | about 24,000 cells | 21,174 cells synthesized (`TWIDDLE_BITS` = 12) | partition sign-off |
 | top size | about 12,000 cells | 9,322 cells synthesized, partitions excluded | top sign-off |
-| clk setup at SS, routed, 5% OCV | no violation | partition +19.0 ps; top +19.3 ps; ECO partition +19.0 ps; shipped top +19.3 ps | sign-off `slack` |
-| clk hold, routed | no violation at SS or FF | partition +24.6 ps (SS), +7.9 ps (FF); top and shipped top +7.2 ps (SS), +5.1 ps (FF); ECO +6.2 ps (FF) | sign-off `slack` |
+| clk setup at SS, routed, 5% OCV | no violation | partition +19.0 ps; top +11.5 ps; ECO partition +19.0 ps; shipped top +11.5 ps | sign-off `slack` |
+| clk hold, routed | no violation at SS or FF | partition +24.6 ps (SS), +7.9 ps (FF); top and shipped top +15.1 ps (SS), +6.4 ps (FF); ECO +21.5 ps (SS), +6.2 ps (FF) | sign-off `slack` |
 | SRAM clock lead at FF | at least 70 ps | 73.5 ps | partition final report, `runs/partition-route.rst` (c573b1c) |
 | partition port skew | 5% of the period (46.9 ps) | 18.1 ps | partition sign-off `clocks` |
 | top port skew at SS | 46.9 ps | 24.6 ps, frozen and shipped | top sign-offs `clocks` |
-| clock-pin slew at TT | 60 ps | partition 26.8 ps; top and shipped top 53.6 ps | sign-off `clocks` |
-| top clock insertion and skew at SS | given to integration | 776 ps, 84.7 ps skew, frozen and shipped | top sign-offs `clocks` |
+| clock-pin slew at TT | 60 ps | partition 26.8 ps; top and shipped top 47.1 ps | sign-off `clocks` |
+| top clock insertion and skew at SS | given to integration | 775.6 ps, 86.0 ps skew, frozen and shipped | top sign-offs `clocks` |
 | utilization of the routed partition | 53% within 2 points | 53.1% | `scripts/check_floorplan.tcl` on the routed partition (`make check-part-floorplan`) |
 | partition outline | at most 12,194 um2 | 12,193.5 um2 | partition sign-off `goals` |
-| SLVT share | at most 35% at each level | partition 28.0%, ECO 28.8%, top 3.6% | `scripts/check_floorplan.tcl`, ECO run record, `scripts/check_top_floorplan.tcl` |
+| SLVT share | at most 35% at each level | partition 28.0%, ECO 28.8%, top 3.5% | `scripts/check_floorplan.tcl`, ECO run record, `scripts/check_top_floorplan.tcl` |
 | static IR drop | 0.5% partition, 2.5% top, 3% summed | partition 0.432%; ECO 0.468%; top 1.99%; shipped top 2.00%; summed 2.419%, shipped 2.471% | sign-off `ir`, `scripts/ir_sum` |
-| power, streaming workload | reported | partition 64.1 mW; ECO 64.6 mW; top 538.5 mW with eight partitions; shipped top 542.8 mW with eight ECO partitions | sign-off `power` |
+| power, streaming workload | reported | partition 64.1 mW; ECO 64.6 mW; top 538.6 mW with eight partitions; shipped top 542.8 mW with eight ECO partitions | sign-off `power` |
 | DRC | no marker | none outside the rules that stock blocks break, in every window drawn: the deck runs on a sample of 10 um windows (36 of the partition's 132, 281 of a top's 1,404 a run); ten draws of the ECO partition cover about 73 windows and four of the shipped top about 638 | sign-off `drc`, `--seed` draws (`runs/top-eco.rst`) |
 | LVS | clean | clean at all four levels | sign-off `lvs` |
 | slew and capacitance | Liberty and SDC limits | all levels pass | sign-off `electrical` |
@@ -107,26 +118,29 @@ figures stand beside it.
 | ECO equivalence | final netlist to the synthesised one and to the patched RTL | `equiv`: proved at every register; `rtl`: proved at 4,401 of 4,697 compare points, the other 296 (multiplier partial-product bits) over 2,000,000 random cycles | ECO sign-off `equiv`, `rtl` |
 | scan shift through every chain | every chain | partition 4 chains (330, 330, 330, 331), top 9 chains (8 of 1,820 or 1,821 on `clk`, 91 on `reg_clk`), ECO partition 4 chains (330, 349, 331, 331) holding all 1,341 scan flops, shipped top 9 chains (8 of 1,840 or 1,841, 91) holding all 14,812 scan flops in use: all pass | `scripts/scan_shift`, `make check-eco`, `make check-top-eco-scan` |
 | four-state reset run | no control output unknown | RTL of both levels, routed netlists of the partition, the top, the ECO partition and the shipped top: all pass | `scripts/reset_xcheck` |
-| flat timing, both levels, extracted | no violation | setup +19.0 ps (func, SS), +5715 ps (shift, SS); hold +5.1 ps (func, FF), +7.3 ps (shift, FF); all pass | `scripts/flat_timing.tcl` |
-| flat timing with the ECO partition | no violation | setup +19.0 ps (func, SS); hold +5.1 ps (func, FF), +6.2 ps (shift, FF); all pass, from the frozen and from the shipped top's sign-off output | `make check-eco-flat-timing`, `make check-top-eco-flat-timing` |
+| flat timing, both levels, extracted | no violation at SS (setup, hold) or FF (hold) | setup +11.5 ps (func, SS), +5722.5 ps (shift, SS); hold +15.1 ps (func, SS), +25.3 ps (shift, SS), +6.4 ps (func, FF), +7.6 ps (shift, FF); all pass | `scripts/flat_timing.tcl` |
+| flat timing with the ECO partition | no violation at SS (setup, hold) or FF (hold) | setup +11.5 ps (func, SS); hold +15.1 ps (func, SS), +21.5 ps (shift, SS), +6.2 ps (func and shift, FF); all pass, from the frozen and from the shipped top's sign-off output | `make check-eco-flat-timing`, `make check-top-eco-flat-timing` |
+| decode at every twiddle width | 12 to 16 bits | top bench at W = 16: frozen top 12 runs, shipped top 15 runs, all pass; every layout is of W = 12 | `make bench-w16` |
 
 Figures that rest on the SRAMs' typical-only Liberty carry its 10% derate and are estimates in that respect.
 
 ## Release
 
-Release 1.1 is commit a586885, and the figures above come from its run (`runs/release-1.1.rst`). The commits after it add the release's records and `scripts/drc_windows.py`'s final form,
-and change no flow stage's inputs.
+Release 1.1.1 is commit 1b4d906, and the figures above come from its run (`runs/release-1.1.1.rst`). The commits after
+it add the release's records and two documents' sentences on `TWIDDLE_BITS`, and change no flow stage's inputs.
 
-- `make signoff SIGNOFF_RECORD=--record` from an empty `build/` in a clean clone of a586885: `signoff: every step
-  passed` in 3 hours 40 minutes (`real 220m3.175s`), with `SIGNOFF PASS` at `bpmd_part` (27 checks), `bpmd_top`
-  (28), `bpmd_part_eco` (28) and `bpmd_top_eco` (29) and every own check, the routed partition's floorplan check among
-  them. Its `--record` added the rows of `bpmd_top_eco` to `runs/signoff.csv` and left every other row unchanged.
-- `make handoff` in the same clone, after the run, wrote the views of all four levels in 9 minutes 14 seconds (the
-  ECO partition's were already written by the run's phase 3), with no flow stage rebuilt.
-- CI (`.ci/run` with an empty `HOME`) on a clean clone of a586885: `ci: 10 passed, 0 failed` in 22 minutes
-  24 seconds, beside the release run's top flow.
-- Further DRC draws of the two levels that ship passed: nine seeds of the ECO partition and three of the shipped top
-  (`runs/top-eco.rst`).
+- `make signoff SIGNOFF_RECORD=--record` from an empty `build/` in a clean clone of 1b4d906: `signoff: every step
+  passed` in 2 hours 56 minutes (`real 175m44.207s`), with `SIGNOFF PASS` at `bpmd_part` (27 checks), `bpmd_top`
+  (28), `bpmd_part_eco` (28) and `bpmd_top_eco` (29) and every own check. Its `--record` rewrote ten rows of
+  `runs/signoff.csv`, those of the two top levels' setup and hold slack, cell area, wire length and power, and left
+  every other row unchanged.
+- `make handoff` in the same clone, after the run, wrote the views of all four levels in 7 minutes 21 seconds, with no
+  flow stage rebuilt (`runs/release-1.1.1.rst`, After the run).
+- CI (`.ci/run` with an empty `HOME`) on a clean clone of a15c70c (1b4d906 and two document changes):
+  `ci: 11 passed, 0 failed` in 16 minutes 10 seconds, beside the release run's first phase.
+
+Release 1.1 was commit a586885 (`runs/release-1.1.rst`): the frozen partition and top, the ECO partition and the
+shipped top, each signed off, with the partitions at their own default width whatever the top's.
 
 Release 1.0 was commit a324e25 (`runs/release-1.0.rst`): the frozen partition, the frozen top and the ECO partition,
 each signed off, with the shipped top not yet a level.
@@ -135,17 +149,20 @@ Releases are named by their commits. The repository holds no tags; a clone that 
 
     git tag release-1.0 a324e25
     git tag release-1.1 a586885
+    git tag release-1.1.1 1b4d906
 
 ## Known weaknesses
 
 - The top's mutant score is at its bar (26 of 30 on the default draw). The five survivors of the two draws change
   state that no port shows within the specification (`runs/mutants-top.rst`).
 - The partition's Liberty views hold the late clock-to-output only. The top's repairs add the measured difference
-  as hold margin, but the top's own sign-off still reads the views as written.
-- Each post-route repair round costs a detailed route of 15 to 20 minutes on eight threads; the route stage of the
-  top took about 75 minutes.
-- The shipped release's top (release 1.1) has 776 ps of clock insertion at SS, since every top register is padded to
-  the partitions' internal latency, and 2,451 hold cells. The trunk tree brings that to 549 ps and 1,935 hold cells,
+  as hold margin, at SS (up to 61.0 ps) and at FF (up to 30.3 ps), but the top's own sign-off still reads the views as
+  written. A clock uncertainty holds at every corner, so each register behind a partition output takes the larger of
+  its two margins, and FF gets more than it needs: release 1.1.1's top has 271 more hold cells than release 1.1's.
+- Each post-route repair round costs a detailed route of 15 to 25 minutes on eight threads; the route stage of
+  release 1.1.1's top took 92 minutes with three rounds.
+- The shipped release's top (release 1.1.1) has 775.6 ps of clock insertion at SS, since every top register is padded
+  to the partitions' internal latency, and 2,722 hold cells. The trunk tree brings that to 549 ps and 1,935 hold cells,
   but so far only in a development build; release 1.2's clean run of it has not been made.
 - The trunk top fails flat timing in shift mode at FF: -3.5 ps of hold on 20 `fft_data` inputs, counted from
   another reference register than the top's own sign-off, whose hold passes (`runs/clock-tree-trunk.rst`).
@@ -169,11 +186,19 @@ Releases are named by their commits. The repository holds no tags; a clone that 
   Equivalence of the final netlist with the synthesised one is proved at every point.
 - The ASAP7 DRC deck runs on a sample of 10 um windows in each sign-off (36 of the partition's 132, 281 of the top's
   1,404). Further draws of the two levels that ship cover more of them, not all (`runs/top-eco.rst`).
+- The sign-off command refuses a bench that overrides a parameter, and the benches in `tb/` pass their width to
+  the design. Sign-off therefore runs on copies of them with the design at its defaults (`scripts/signoff_bench`),
+  which are the same benches at W = 12; the benches of `tb/` themselves run only in `make bench-w16`, at W = 16,
+  and count for neither coverage nor mutants.
+- Every layout, view and sign-off is of `TWIDDLE_BITS` = 12. At 16 only the RTL benches ran: no partition or top of
+  another width has been synthesized through layout, and the partition's pin order (`flow/bpmd_part/pin_order.txt`)
+  has not been tried with the wider `ph_` ports.
 - The benches hold the RTL's assertions off until the first reset has been held for its full length; before that the
   synchronous resets have not reached every register, and sign-off's gate simulation draws the power-up values.
-- Release 1.1's top has +19.3 ps of setup at SS (+48.9 ps at 227d2c8). Its worst path ends at a clock gate's enable in
-  the input fan-out, whose clock pin sits 254 ps earlier on the tree than the band register that launches the enable
-  (`runs/release-1.0.rst`). With the trunk tree the top's setup at SS is +82.1 ps, and its worst path runs from the
+- Release 1.1.1's top has +11.5 ps of setup at SS (+19.3 ps in release 1.1, +48.9 ps at 227d2c8). Its worst path
+  runs from `u_sequencer/state[0]` to the enable of a copy of pair 2's mid-spine write clock gate in the input
+  fan-out, whose clock pin sits early on the tree, as release 1.1's did (`runs/release-1.0.rst`,
+  `runs/release-1.1.1.rst`). With the trunk tree the top's setup at SS is +82.1 ps, and its worst path runs from the
   input port `fft_data[40]` through its hold cells to `u_input_fanout/beat_data[40]`.
 - The ECO partition's registers see the clock 7.7 ps later at SS than the frozen partition's, though the tree is
   unchanged: the ECO's new and rerouted wires beside the clock nets add 10.7% to their wire capacitance
@@ -214,15 +239,24 @@ The test command, which CI runs through `.ci/run`, is
 It runs the model test, the four-state reset run on the RTL, `signoff run --only
 lock,design,bench,coverage,mutants` at `bpmd_part`, `bpmd_top` and the shipped top `bpmd_top_eco` (on the patched
 copies of the RTL and bench), the three top bench runs that the shipped top's list of twelve leaves out
-(`make bench-top-eco-rest`, `scripts/bench_runs`), the partition flow through placement with its scan chains and
+(`make bench-top-eco-rest`, `scripts/bench_runs`), the top bench at `TWIDDLE_BITS` = 16 on the frozen top's twelve
+runs and the shipped top's fifteen (`make bench-w16`), the partition flow through placement with its scan chains and
 `scripts/check_floorplan.tcl`, and `signoff run --early` on the placed partition and on the synthesized top.
+
+The benches in `tb/` take the twiddle width from the macro `BPMD_TWIDDLE_BITS` (12 when it is not defined) and pass it
+to the design. The sign-off command refuses a bench that overrides a parameter (its design check), and its gate and
+mutant builds stop on one, so the design files name copies that `scripts/signoff_bench` writes under `build/`: the
+same benches with the design at its defaults, which is W = 12, and which stop at time 0 if built at another width.
+`make bench-w16` builds the benches of `tb/` themselves. `make TWIDDLE_BITS=W` (12 to 16) sets the synthesis of both
+levels; `make signoff` and every layout are of 12.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, the ECO and the shipped top included, runs
 `signoff run` on each, and then the own checks: scan shift, four-state reset run on the netlists, the routed
-partition's and the top's floorplans, the sum of the two levels' static drop, flat timing across both levels, the ECO
+partition's and the top's floorplans, the sum of the two levels' static drop, flat timing across both levels (setup
+and hold at SS, hold at FF, in each mode), the ECO
 netlist's scan chains and reset run, flat timing with the ECO partition in all eight places, and for the shipped top
 its nine chains, its reset run, its floorplan, its summed drop, its flat timing and the bench runs left out of its
-sign-off. `scripts/signoff_steps` runs the steps in five phases, with the steps that read different builds side by
+sign-off, and the top bench at W = 16. `scripts/signoff_steps` runs the steps in five phases, with the steps that read different builds side by
 side (the top's flow beside the ECO's, the sign-offs of both top levels and their checks beside each other); every
 step runs even after a miss, each writes its log to `build/signoff_steps/`, and the run ends with `signoff: every step
 passed` or the list of failed steps. `make signoff SIGNOFF_RECORD=--record` also writes the sign-offs' figures to
