@@ -131,7 +131,10 @@ Second review
        hold with the built tree.
      - Top ``signoff run`` timing with the built tree (port budgets and port skew), and the flat timing script at SS
        and FF across both levels.
-     - Passes: top sign-off ``slack`` and ``clocks`` (port skew 24.6 ps) of 3c69a17, and flat timing in both modes at SS and FF, with the frozen and the ECO partition (``runs/closure.rst``).
+     - Passes: top sign-off ``slack`` and ``clocks`` (port skew 24.6 ps) of 3c69a17 and of release 1.1.1 (1b4d906), and
+       flat timing in both modes, setup and hold at SS and hold at FF, with the frozen and the ECO partition, in release
+       1.1.1's run (``runs/release-1.1.1.rst``); before it the flat script timed hold at FF only
+       (``runs/closure.rst``).
    * - 14
      - Transmit 0's sign is always "add", so synthesis removes the XORs and carry-ins of its four accumulators, and a
        later code-row select needs new gates inside the one-cycle loop.

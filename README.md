@@ -215,7 +215,7 @@ Releases are named by their commits. The repository holds no tags; a clone that 
 | `rtl/` | SystemVerilog of both levels, one module per file |
 | `sim/` | simulation models of the kit's SRAM macros and clock gate, used in every own simulation |
 | `model/` | bit-exact reference model, its tests and the generator of `tests/cases/` |
-| `tb/` | self-checking benches of `bpmd_part` and `bpmd_top` |
+| `tb/` | self-checking benches of `bpmd_part` and `bpmd_top`, at the width of `BPMD_TWIDDLE_BITS` (12 unless defined); sign-off reads copies of them that `scripts/signoff_bench` writes under `build/` |
 | `constraints/` | SDC of each level in the `func` and `shift` modes |
 | `flow/` | OpenROAD-flow-scripts settings and Tcl hooks of each level |
 | `scripts/` | own checks that the sign-off command does not make |
