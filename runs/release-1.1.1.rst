@@ -229,11 +229,21 @@ The hand-off's clock reports and models of the top, read for the integration gui
   min_clock_tree_path, max_clock_tree_path (rising): 445.4 and 811.0 ps at SS, 274.2 and 495.7 ps at FF
 
 
+DRC draws of the new top
+------------------------
+
+Beside the sign-off's own draw, two further draws of the shipped top ran in the clone after the hand-off,
+``signoff run signoff/bpmd_top_eco.toml --only drc --seed N -j 2 --out build/drc_seeds/bpmd_top_eco_seedN``, each on
+281 of the die's 1,404 windows in about 73 minutes: seeds 1 and 2 both ``PASS  drc  3 of 3 items passed``, with
+403,450 and 404,850 markers in the 16 rules that stock blocks break too, which are not judged. The number of distinct
+windows that the three draws cover together was not counted.
+
 What was not checked
 ====================
 
 - No layout of a width other than 12 was built. At W = 16 only the RTL benches ran.
-- The DRC deck ran on 36 of the partition's 132 windows and 281 of each top's 1,404, as in every sign-off.
+- The DRC deck ran on 36 of the partition's 132 windows and 281 of each top's 1,404, as in every sign-off, and on two
+  further draws of the shipped top.
 - The top's routed picture (``runs/bpmd_top_6_final.png``) was drawn again from the release build
   (``make PART_VIEWS=build/views top-route-image``); the partition's pictures stand, since its layout is unchanged, and
   the top's placement picture is release 1.1's.

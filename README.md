@@ -109,7 +109,7 @@ figures stand beside it.
 | SLVT share | at most 35% at each level | partition 28.0%, ECO 28.8%, top 3.5% | `scripts/check_floorplan.tcl`, ECO run record, `scripts/check_top_floorplan.tcl` |
 | static IR drop | 0.5% partition, 2.5% top, 3% summed | partition 0.432%; ECO 0.468%; top 1.99%; shipped top 2.00%; summed 2.419%, shipped 2.471% | sign-off `ir`, `scripts/ir_sum` |
 | power, streaming workload | reported | partition 64.1 mW; ECO 64.6 mW; top 538.6 mW with eight partitions; shipped top 542.8 mW with eight ECO partitions | sign-off `power` |
-| DRC | no marker | none outside the rules that stock blocks break, in every window drawn: the deck runs on a sample of 10 um windows (36 of the partition's 132, 281 of a top's 1,404 a run); ten draws of the ECO partition cover about 73 windows and four of the shipped top about 638 | sign-off `drc`, `--seed` draws (`runs/top-eco.rst`) |
+| DRC | no marker | none outside the rules that stock blocks break, in every window drawn: the deck runs on a sample of 10 um windows (36 of the partition's 132, 281 of a top's 1,404 a run); ten draws of the ECO partition cover about 73 windows (`runs/top-eco.rst`); release 1.1.1's shipped top passed its own draw and seeds 1 and 2 | sign-off `drc`, `--seed` draws (`runs/release-1.1.1.rst`) |
 | LVS | clean | clean at all four levels | sign-off `lvs` |
 | slew and capacitance | Liberty and SDC limits | all levels pass | sign-off `electrical` |
 | coverage (lines, branches) | 90% at each level | 100%, 100% at each level | sign-off `coverage` |
@@ -138,6 +138,8 @@ it add the release's records and two documents' sentences on `TWIDDLE_BITS`, and
   flow stage rebuilt (`runs/release-1.1.1.rst`, After the run).
 - CI (`.ci/run` with an empty `HOME`) on a clean clone of a15c70c (1b4d906 and two document changes):
   `ci: 11 passed, 0 failed` in 16 minutes 10 seconds, beside the release run's first phase.
+- Two further DRC draws of the new shipped top passed (`--seed 1` and `2`, 281 windows each, beside the sign-off's
+  own draw); the partitions' layouts are release 1.0's, whose draws are in `runs/top-eco.rst`.
 
 Release 1.1 was commit a586885 (`runs/release-1.1.rst`): the frozen partition and top, the ECO partition and the
 shipped top, each signed off, with the partitions at their own default width whatever the top's.
@@ -185,7 +187,8 @@ Releases are named by their commits. The repository holds no tags; a clone that 
   partial products) to random cycles in the release run, 2,000,000 of them; a trial of the check alone left 139.
   Equivalence of the final netlist with the synthesised one is proved at every point.
 - The ASAP7 DRC deck runs on a sample of 10 um windows in each sign-off (36 of the partition's 132, 281 of the top's
-  1,404). Further draws of the two levels that ship cover more of them, not all (`runs/top-eco.rst`).
+  1,404). Further draws cover more of them, not all: ten of the ECO partition (`runs/top-eco.rst`) and two of release
+  1.1.1's shipped top, whose joint window count was not taken (`runs/release-1.1.1.rst`).
 - The sign-off command refuses a bench that overrides a parameter, and the benches in `tb/` pass their width to
   the design. Sign-off therefore runs on copies of them with the design at its defaults (`scripts/signoff_bench`),
   which are the same benches at W = 12; the benches of `tb/` themselves run only in `make bench-w16`, at W = 16,
