@@ -35,8 +35,9 @@ port                dir    width  function
 Output data while invalid
 -------------------------
 
-``ang_data`` holds the data of the last valid beat while ``ang_valid`` is low. From the fall of ``rst_n`` until the first
-valid beat after it, ``ang_data`` is undefined. ``reg_rdata`` is zero in every cycle without ``reg_ack``, and in the ``reg_ack`` cycle of a write.
+``ang_data`` holds the data of the last valid beat while ``ang_valid`` is low. From the fall of ``rst_n`` until the
+first valid beat after ``rst_n`` rises, ``ang_data`` is undefined while ``ang_valid`` is low. ``reg_rdata`` is zero in
+every cycle without ``reg_ack``, and in the ``reg_ack`` cycle of a write.
 
 Input and output beats
 ----------------------
@@ -246,7 +247,7 @@ port                dir    width  function
 ==================  =====  =====  ================================================================================
 
 ``vc_data`` holds the last valid beat while ``vc_valid`` is low. From the fall of ``rst_n`` until the first valid beat
-after it, ``vc_data`` is undefined.
+after ``rst_n`` rises, ``vc_data`` is undefined while ``vc_valid`` is low.
 
 The partition expects the four slot reads of a cell in order, slot 0 first, each with its ``ph_`` word exactly two
 cycles later. The top issues them in consecutive cycles, and gaps between them are allowed. A read and a write of the

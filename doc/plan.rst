@@ -502,9 +502,9 @@ count from the mean clock arrival at the port registers.
 RTL freeze
 ==========
 
-The RTL under ``rtl/`` is frozen from commit c573b1c. Its last change, the accumulator's sums cleared in reset, was
-called for by the four-state reset run on the routed partition. After freeze an RTL change needs a reason from a
-report, a review or a failing test, and its run record names that reason.
+The RTL under ``rtl/`` was frozen at commit c573b1c. Its one change since, in 1b4d906, passes ``TWIDDLE_BITS`` to the
+partitions. After freeze an RTL change needs a reason from a report, a review or a failing test, and its run record
+names that reason.
 
 The partition outline frozen with the RTL is 104.058 x 117.18 um (12,193.5 um2), with the core 0.54 um inside it
 (102.978 x 116.1 um, 11,955.7 um2), as derived in the floorplan section. The top's outline follows from it: 258.228 x

@@ -16,11 +16,10 @@ Makefile rule for `runs/bpmd_part_routed_small.png`.
 ## Status
 
 Release 1.1.1 is commit 1b4d906, and the figures below come from its run (`runs/release-1.1.1.rst`). It passes
-`TWIDDLE_BITS` from the top to every partition, so that one width sets both levels (before, each partition kept its
-default of 12 and decoded wrongly at every other width), times hold at SS as well as at FF in flat timing, and gives
-the top's hold repair the partition outputs' margin at SS too. One `make signoff SIGNOFF_RECORD=--record` from an
-empty `build/` in a clean clone of that commit built every level from the RTL to GDS, signed each off and ran the own
-checks, and ended with `signoff: every step passed`:
+`TWIDDLE_BITS` from the top to every partition, so that one width sets both levels, times hold at SS as well as at FF in
+flat timing, and gives the top's hold repair the partition outputs' margin at SS too. One
+`make signoff SIGNOFF_RECORD=--record` from an empty `build/` in a clean clone of that commit built every level from
+the RTL to GDS, signed each off and ran the own checks, and ended with `signoff: every step passed`:
 
 - `bpmd_part`: `SIGNOFF PASS bpmd_part: 27 passed`.
 - `bpmd_top`: `SIGNOFF PASS bpmd_top: 28 passed`, on the partition above.
@@ -82,8 +81,9 @@ job starts again from release 1.1.1.
 Open: `signoff/pending` is empty, and at release 1.1.1 no sign-off check or own check fails. What is weak or not
 checked is listed under Known weaknesses.
 
-The RTL is frozen from commit c573b1c, with the partition outline of 104.058 x 117.18 um (`doc/plan.rst`, RTL
-freeze). The ECO's RTL change is `eco/rtl.patch`, applied to a copy under `build/eco`.
+The RTL is frozen from commit c573b1c, but for the partition instances' `TWIDDLE_BITS` in 1b4d906. The partition
+outline of 104.058 x 117.18 um is frozen with it (`doc/plan.rst`, RTL freeze). The ECO's RTL change is
+`eco/rtl.patch`, applied to a copy under `build/eco`.
 
 ## Targets and results
 
